@@ -28,10 +28,9 @@ RESETS_snoop_top   := rst_n hresetn
 CLOCKS_snoop_slice := clk
 CLOCKS_snoop_top   := clk hclk
 
-# The top is synthesized against the slice's timing view where the layout has
-# written one, and against its ports alone before that. Synthesis never builds
-# the view itself.
-BLOCK_LIBS_snoop_top := $(wildcard build/snoop_slice/layout/snoop_slice_slow.lib)
+# The top is synthesized against the slice's slow timing view, so the slice
+# is laid out and its views are written first
+BLOCK_LIBS_snoop_top := build/snoop_slice/layout/snoop_slice_slow.lib
 
 # Stage whose netlist and DEF CI proves and checks early
 CI_STAGE_snoop_slice ?= 2_place
@@ -64,7 +63,7 @@ FORCE:
 # =============================================================================
 
 define level_rules
-build/$(1)/synth/inputs.sha: $$(RTL_$(1)) constraints/$(1).sdc designs/$(1).json $$(SYNTH_SCRIPTS) FORCE
+build/$(1)/synth/inputs.sha: $$(RTL_$(1)) constraints/$(1).sdc designs/$(1).json $$(SYNTH_SCRIPTS) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call content_stamp,$$(BLOCK_LIBS_$(1)))
 
 build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha
@@ -150,7 +149,7 @@ test:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory SLICE_VIEW_STAGE=$(CI_STAGE_snoop_slice) $$step > build/ci/$$step.log 2>&1; then \
 	    echo "PASS $$step"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL $$step"; tail -n 40 build/ci/$$step.log; failed=$$((failed + 1)); \

@@ -69,9 +69,9 @@ $(eval $(call layout_stages,snoop_top,$(SLICE_VIEWS) $(TOP_SCRIPTS) flow/snoop_t
 # Slice views for the top
 # ----------------------------------------------------------------------------
 
-# The views follow the placed slice in CI and the routed one for hand-off
-# (SLICE_VIEW_STAGE=final)
-SLICE_VIEW_STAGE  ?= 2_place
+# The views follow the routed slice, for hand-off and for the top's layout.
+# CI, which stops the slice at placement, asks for SLICE_VIEW_STAGE=2_place.
+SLICE_VIEW_STAGE  ?= final
 SLICE_VIEW_INPUTS := $(snoop_slice_SETUP) flow/snoop_slice/abstract.tcl \
   build/snoop_slice/layout/$(SLICE_VIEW_STAGE).odb
 
