@@ -19,3 +19,19 @@ proc load_stage_corners {stage {sdc_file ""}} {
   read_sdc $sdc_file
   set_platform_rc
 }
+
+# Hold guard at the slices
+#
+# The slice's Liberty view times every input against one clock arrival
+# inside the slice, while its input registers sit on leaves up to 31 ps
+# later at FF. The top read 9.8 ps of hold into slice 3 where flat timing
+# of both routed levels read -6.4 ps (run 044). Hold repair therefore
+# meets a larger uncertainty at the slices' clock pins. It is never in
+# force for the reports or the written constraints.
+proc guard_slice_hold {} {
+  set_clock_uncertainty -hold $::slice_hold_uncertainty [get_pins u_slice*/clk]
+}
+
+proc release_slice_hold {} {
+  unset_clock_uncertainty -hold [get_pins u_slice*/clk]
+}

@@ -68,6 +68,11 @@ while {[llength $nets]} {
     lappend leaf_buffers [$driver getInst]
   }
 }
+
+# Each pin gets a buffer of its own beside it, because a register-file clock
+# pin loads 25 fF and slowed the edges of the whole leaf it shared (87 ps at
+# TT on the registers beside the second translation way)
+set index 0
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
@@ -80,10 +85,20 @@ foreach iterm $macro_clock_pins {
       set nearest_distance $distance
     }
   }
-  $iterm connect [[$nearest findITerm Y] getNet]
-  puts [format "clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$nearest getName] [dbu_to_um $nearest_distance]]
+  set pin_buffer [odb::dbInst_create $db_block [find_master $macro_clock_buffer] macro_clock_buffer_$index]
+  set pin_net [odb::dbNet_create $db_block macro_clock_$index]
+  incr index
+  $pin_net setSigType CLOCK
+  [$pin_buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+  [$pin_buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  $pin_buffer setLocation $pin_x $pin_y
+  $pin_buffer setPlacementStatus PLACED
+  puts [format "clock: %s/%s through %s from %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$pin_buffer getName] [$nearest getName] [dbu_to_um $nearest_distance]]
 }
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair with the tree
@@ -93,11 +108,13 @@ foreach iterm $macro_clock_pins {
 read_sdc $block_sdc
 estimate_parasitics -placement
 repair_timing -setup
+guard_slice_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 # Reports
+release_slice_hold
 estimate_parasitics -placement
 report_clock_skew > $layout_dir/3_cts_skew.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \

@@ -18,7 +18,9 @@ global_route -congestion_report_file $layout_dir/4_congestion.rpt -allow_congest
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+guard_slice_hold
 repair_timing -hold -hold_margin $hold_margin
+release_slice_hold
 detailed_placement
 check_placement
 global_route -congestion_report_file $layout_dir/4_congestion.rpt

@@ -123,7 +123,9 @@ set clock_root_cell    BUFx12f_ASAP7_75t_L
 set clock_buffer_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_sink_slew    45
 set clock_cluster_size 20
+set macro_clock_buffer BUFx4_ASAP7_75t_R
 set hold_margin        10
+set slice_hold_uncertainty 33
 
 # ----------------------------------------------------------------------------
 # Pictures

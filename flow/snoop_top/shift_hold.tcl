@@ -9,11 +9,13 @@ source [file dirname [info script]]/setup.tcl
 # tree that runs later than the AHB tree.
 load_stage_corners 3_cts $shift_sdc
 estimate_parasitics -placement
+guard_slice_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 # Reports
+release_slice_hold
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 5 > $layout_dir/3_shift_hold.rpt
 report_worst_slack -min
