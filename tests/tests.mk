@@ -22,3 +22,59 @@ xprop:
 	$(SIMULATE) $(TEST_SOURCES) tests/xprop/xprop_tb.sv --top xprop_tb --seed 1 \
 	  | tee build/tests/xprop.log
 	@grep -q '^XPROP PASS' build/tests/xprop.log
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+# Every chain of both levels is flushed at gate level. The netlists and chain
+# maps are copied as they stand, so a scan run never starts a layout stage.
+SCAN_STAGE         ?= final
+SCAN_SEED          ?= 1
+SCAN_DIR           := build/scan_shift
+SCAN_SLICE_NETLIST ?= build/snoop_slice/layout/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST   ?= build/snoop_top/layout/$(SCAN_STAGE).v
+SCAN_SLICE_CHAINS  ?= build/snoop_slice/layout/scan_chains.txt
+SCAN_TOP_CHAINS    ?= build/snoop_top/layout/scan_chains.txt
+
+SCAN_MODEL_DIR   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELL_MODELS := $(wildcard $(SCAN_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(SCAN_MODEL_DIR)/empty.v
+SCAN_BENCH       := tests/scan/scan_shift_check.sv
+
+# The cell models run without their timing, which the tool include selects
+SCAN_SIMULATE = $(or $(GATE_SIMULATE),$(error GATE_SIMULATE is not set: include the tool settings first))
+
+# $(call scan_shift_run,LEVEL,NETLISTS,TESTBENCH)
+define scan_shift_run
+	$(SCAN_SIMULATE) $(SCAN_CELL_MODELS) $(SCAN_DIR)/$(1)/threshold_models.v $(MACRO_MODELS) $(2) \
+	  $(SCAN_DIR)/$(1)/scan_chains_pkg.sv $(SCAN_BENCH) tests/scan/$(3).sv --top $(3) --seed $(SCAN_SEED) \
+	  | tee $(SCAN_DIR)/$(1)/sim.log
+	@grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/$(1)/sim.log
+endef
+
+.PHONY: scan-shift scan-shift-snoop_slice scan-shift-snoop_top
+
+scan-shift-snoop_slice:
+	@mkdir -p $(SCAN_DIR)/snoop_slice
+	cp $(SCAN_SLICE_NETLIST) $(SCAN_DIR)/snoop_slice/snoop_slice.v
+	cp $(SCAN_SLICE_CHAINS) $(SCAN_DIR)/snoop_slice/slice_chains.txt
+	python3 tests/scan/scan_chains.py --level snoop_slice --models $(SCAN_CELL_MODELS) \
+	  --netlist $(SCAN_DIR)/snoop_slice/snoop_slice.v --chains $(SCAN_DIR)/snoop_slice/slice_chains.txt \
+	  --out $(SCAN_DIR)/snoop_slice
+	$(call scan_shift_run,snoop_slice,$(SCAN_DIR)/snoop_slice/snoop_slice.v,scan_shift_slice_tb)
+
+# Chains 0-3 run through the top's own segment and then the four slices in
+# series, and chain 4 through the hclk segment and the slices' feedthroughs
+scan-shift-snoop_top:
+	@mkdir -p $(SCAN_DIR)/snoop_top
+	cp $(SCAN_TOP_NETLIST) $(SCAN_DIR)/snoop_top/snoop_top.v
+	cp $(SCAN_SLICE_NETLIST) $(SCAN_DIR)/snoop_top/snoop_slice.v
+	cp $(SCAN_TOP_CHAINS) $(SCAN_DIR)/snoop_top/top_chains.txt
+	cp $(SCAN_SLICE_CHAINS) $(SCAN_DIR)/snoop_top/slice_chains.txt
+	python3 tests/scan/scan_chains.py --level snoop_top --models $(SCAN_CELL_MODELS) \
+	  --netlist $(SCAN_DIR)/snoop_top/snoop_top.v --chains $(SCAN_DIR)/snoop_top/top_chains.txt \
+	  --slice-netlist $(SCAN_DIR)/snoop_top/snoop_slice.v --slice-chains $(SCAN_DIR)/snoop_top/slice_chains.txt \
+	  --out $(SCAN_DIR)/snoop_top
+	$(call scan_shift_run,snoop_top,$(SCAN_DIR)/snoop_top/snoop_slice.v $(SCAN_DIR)/snoop_top/snoop_top.v,scan_shift_top_tb)
+
+scan-shift: scan-shift-snoop_slice scan-shift-snoop_top
