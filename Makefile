@@ -36,7 +36,7 @@ BLOCK_LIBS_snoop_top := build/snoop_slice/layout/snoop_slice_slow.lib
 CI_STAGE_snoop_slice ?= 2_place
 
 # Own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := bus-latency xprop slvt-share
+OWN_CHECKS := bus-latency xprop slvt-share check-routed flat-timing scan-shift
 
 include tools/tools.mk
 include flow/flow.mk
@@ -113,6 +113,15 @@ equiv: equiv-snoop_slice equiv-snoop_top
 .PHONY: slvt-share
 slvt-share: build/snoop_slice/layout/final.def build/snoop_top/layout/final.def
 	@for def in $^; do scripts/slvt_share.sh $$def 28 || exit 1; done
+
+# Floorplan, bands, layers and chains of both routed levels
+.PHONY: check-routed
+check-routed: build/snoop_slice/layout/final.def build/snoop_top/layout/final.def
+	@for block in snoop_slice snoop_top; do \
+	  CHECK_BLOCK=$$block CHECK_STAGE=final $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	    > build/$$block/layout/check_routed.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)|^check_floorplan' build/$$block/layout/check_routed.log; \
+	done; exit $${status:-0}
 
 # Placement fails on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an unconnected supply pin

@@ -88,6 +88,9 @@ set cells {}
 foreach inst [$db_block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macro_boxes [list $inst [$inst getBBox]]
@@ -97,7 +100,9 @@ foreach inst [$db_block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-if {$block_name eq "snoop_slice"} {
+# The target holds at placement. The tree, repair and port buffers add to
+# it later, so a routed layout only has to fit.
+if {$block_name eq "snoop_slice" && $::env(CHECK_STAGE) eq "2_place"} {
   result utilization \
     [expr {abs($utilization - $target(slice_utilization)) <= $target(utilization_tolerance)}] \
     [format "%.1f%% of the standard-cell area, target %.0f%%" $utilization $target(slice_utilization)]
@@ -304,22 +309,118 @@ foreach net [$db_block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [$shape getTechLayer]
-      if {[$layer getRoutingLevel] > $routing_level} {
-        incr high_shapes
-      }
-      if {[$layer getName] eq "M6" && [overlaps [$shape getBox] $band_low $band_high]} {
-        incr band_shapes
+}
+
+# Signal wires are read from the DEF text, because odb gives Tcl no way
+# through a net's wire shapes. Each shape is kept as its layer and its
+# y extent in microns: segments with half the layer's width either side,
+# RECT patches, and the M6 plates of the vias.
+proc via_plates {} {
+  set plates {}
+  foreach via [concat [[ord::get_db_tech] getVias] [[ord::get_db_block] getVias]] {
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        dict lappend plates [$via getName] [list [$layer getName] [$box yMin] [$box yMax]]
       }
     }
   }
+  return $plates
 }
+
+proc def_wire_shapes {def_file} {
+  set plates [via_plates]
+  set tech [ord::get_db_tech]
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  set first [string first "\nNETS " $text]
+  set last [string first "\nEND NETS" $text]
+  if {$first < 0 || $last < 0} {
+    error "no NETS section in $def_file"
+  }
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+  set tokens [regexp -all -inline {\S+} [string range $text $first $last]]
+  set shapes {}
+  set layer ""
+  set routing 0
+  set x ""
+  set y ""
+  set connected 0
+  set count [llength $tokens]
+  for {set index 0} {$index < $count} {incr index} {
+    set token [lindex $tokens $index]
+    switch -- $token {
+      ROUTED - FIXED - COVER - NOSHIELD - NEW {
+        incr index
+        set layer [lindex $tokens $index]
+        set routing 1
+        set connected 0
+      }
+      + - ";" {
+        set routing 0
+      }
+      MASK - TAPERRULE - STYLE {
+        incr index
+      }
+      VIRTUAL {
+        set connected 0
+      }
+      RECT {
+        lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
+        incr index 6
+        lappend shapes [list $layer [expr {double($y + $y1) / $def_units}] \
+          [expr {double($y + $y2) / $def_units}]]
+      }
+      ( {
+        if {!$routing} {
+          continue
+        }
+        set new_x [lindex $tokens [expr {$index + 1}]]
+        set new_y [lindex $tokens [expr {$index + 2}]]
+        set index [lsearch -exact -start $index $tokens )]
+        if {$new_x eq "*"} { set new_x $x }
+        if {$new_y eq "*"} { set new_y $y }
+        if {$connected} {
+          set half [expr {[[$tech findLayer $layer] getWidth] / 2.0}]
+          lappend shapes [list $layer \
+            [expr {(min($y, $new_y) - $half) / $def_units}] \
+            [expr {(max($y, $new_y) + $half) / $def_units}]]
+        }
+        set x $new_x
+        set y $new_y
+        set connected 1
+      }
+      default {
+        if {$routing && [dict exists $plates $token]} {
+          foreach plate [dict get $plates $token] {
+            lassign $plate plate_layer low high
+            lappend shapes [list $plate_layer [expr {double($y + $low) / $def_units}] \
+              [expr {double($y + $high) / $def_units}]]
+            set layer $plate_layer
+          }
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+set wire_shapes [def_wire_shapes $def_file]
+foreach shape $wire_shapes {
+  lassign $shape layer_name low high
+  if {[[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel] > $routing_level} {
+    incr high_shapes
+  }
+  if {$layer_name eq "M6" && $high > $band_low && $low < $band_high} {
+    incr band_shapes
+  }
+  if {$block_name eq "snoop_slice" && $layer_name eq "M6" &&
+      $high > $top_band_low && $low < $top_band_high} {
+    incr band_shapes
+  }
+}
+puts "[llength $wire_shapes] signal wire shapes read from [file tail $def_file]"
 result band_m6_free [expr {$band_shapes == 0}] "$band_shapes M6 shapes in a reserved band"
 result signal_layers [expr {$high_shapes == 0}] "$high_shapes signal shapes above $routing_top($block_name)"
 
