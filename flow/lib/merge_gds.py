@@ -4,6 +4,7 @@
 
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -19,12 +20,16 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # Reader settings from the kit's technology, with absolute LEF paths, because
-# the technology's own paths count from the DEF's folder
+# the reader counts relative paths from the DEF's folder and skips a LEF that
+# it can't find with only a warning
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
+for path in args.lef + args.gds:
+    if not os.path.isfile(path):
+        sys.exit(f"merge_gds: no file {path}")
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 
 cell_layouts = []
@@ -38,11 +43,39 @@ options.lefdef_config = config
 layout = db.Layout()
 layout.read(args.def_file, options)
 
+# A hardened block's GDS brings its own copies of the kit's cells and vias,
+# which the reader renames NAME$1. A copy equal to the cell of that name
+# gives way to it, and one that differs, such as a via of another size,
+# stays under its new name.
+def fingerprint(cell):
+    shapes = []
+    for layer_index in layout.layer_indexes():
+        count = cell.shapes(layer_index).size()
+        if count:
+            shapes.append((str(layout.get_info(layer_index)), count))
+    return (str(cell.bbox()), tuple(sorted(shapes)))
+
+for cell in list(layout.each_cell()):
+    base_name, _, suffix = cell.name.rpartition("$")
+    if not base_name or not suffix.isdigit() or layout.cell(base_name) is None:
+        continue
+    base = layout.cell(base_name)
+    if fingerprint(cell) != fingerprint(base):
+        continue
+    for parent_index in cell.each_parent_cell():
+        parent = layout.cell(parent_index)
+        for instance in list(parent.each_inst()):
+            if instance.cell_index == cell.cell_index():
+                instance.cell_index = base.cell_index()
+    layout.delete_cell(cell.cell_index())
+
 # Cells without a GDS of their own
 gds_cells = {cell.name for cell_layout in cell_layouts for cell in cell_layout.each_cell()}
 missing = []
 for cell in layout.each_cell():
-    if cell.name == args.top or cell.name in gds_cells or cell.name.startswith("VIA"):
+    if cell.name == args.top or cell.name.startswith("VIA"):
+        continue
+    if cell.name in gds_cells or cell.name.rpartition("$")[0] in gds_cells:
         continue
     if cell.is_top() or cell.child_cells() or cell.parent_cells() == 0:
         continue
@@ -50,6 +83,12 @@ for cell in layout.each_cell():
         cell.clear_shapes()
         continue
     missing.append(cell.name)
+
+# A cell with a GDS of its own must have been drawn from it
+for cell in layout.each_cell():
+    if cell.name in gds_cells and cell.name != args.top and cell.bbox().empty():
+        if not any(fnmatch.fnmatch(cell.name, pattern) for pattern in args.allow_empty):
+            missing.append(cell.name)
 
 top = layout.cell(args.top)
 if top is None:
