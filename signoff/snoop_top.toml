@@ -107,6 +107,31 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain segment of the top ends in a lockup latch ahead of the first slice"
+
+[[allow]]
+what   = "unread_input"
+names  = ["upd_data[70]", "upd_data[71]", "upd_data[72]", "upd_data[73]", "upd_data[74]",
+          "upd_data[75]", "upd_data[76]", "upd_data[77]", "upd_data[78]", "upd_data[79]"]
+reason = "bits 79:70 of the update word are reserved and ignored by the update format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "every AHB transfer is taken as a word access to haddr[11:2]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave takes single transfers"
+
+# =============================================================================
 # Crossings
 # =============================================================================
 
