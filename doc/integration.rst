@@ -185,14 +185,23 @@ View            File                          Content
 =============== ============================= ===============================================
 GDS             ``LEVEL.gds``                 layout, with the slices merged into the top
 LEF             ``LEVEL.lef``                 outline, pins, obstructions, M6 band left open
-Liberty         ``LEVEL_SS.lib``,             timing at the slow and fast corners
+                                              in the slice's
+Liberty         ``LEVEL_SS.lib``,             timing at the slow, typical and fast corners,
+                ``LEVEL_TT.lib``,             each written in a session of its own
                 ``LEVEL_FF.lib``
 netlist         ``LEVEL.v``                   routed netlist
-SPEF            ``LEVEL_SS.spef``,            extracted parasitics for each corner
-                ``LEVEL_FF.spef``
+SPEF            ``LEVEL.spef``                extracted parasitics; the kit has one set of
+                                              extraction rules, so one file serves all corners
 SDC             ``LEVEL_func.sdc``,           constraints for each mode
                 ``LEVEL_shift.sdc``
 =============== ============================= ===============================================
+
+The constraints source the sign-off command's SDC helper, which must be
+present where they are read. The Liberty views time every input against a
+single clock arrival inside the level, so they read hold into a level up to
+about 31 ps too well at FF. Hold at the chip must be judged with flat
+timing, or with that margin at the level's clock pin, as the top does for
+its slices (*Snoop-invalidate responder: bus plan*, section 6).
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. The macros have
 typical timing views only and take 10% derates, so every figure in the

@@ -70,7 +70,7 @@ $(eval $(call layout_stages,snoop_top,$(SLICE_VIEWS) $(TOP_SCRIPTS) flow/snoop_t
 # ----------------------------------------------------------------------------
 
 # The views follow the routed slice, for hand-off and for the top's layout.
-# CI, which stops the slice at placement, asks for SLICE_VIEW_STAGE=2_place.
+# SLICE_VIEW_STAGE=2_place gives views of the placed slice.
 SLICE_VIEW_STAGE  ?= final
 SLICE_VIEW_INPUTS := $(snoop_slice_SETUP) flow/snoop_slice/abstract.tcl \
   build/snoop_slice/layout/$(SLICE_VIEW_STAGE).odb
@@ -195,6 +195,43 @@ route-snoop_top: $(TOP_LAYOUT)/4_route.odb
 final-snoop_top: $(TOP_LAYOUT)/final.odb
 gds-snoop_top: $(TOP_LAYOUT)/snoop_top.gds
 
+# Views of the routed top for the chip, one session a corner
+TOP_VIEW_INPUTS := $(TOP_INPUTS) build/snoop_slice/layout/snoop_slice_typical.lib \
+  flow/snoop_top/abstract.tcl $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef
+
+$(TOP_LAYOUT)/snoop_top.lef $(TOP_LAYOUT)/snoop_top_slow.lib &: $(call stamps,$(TOP_VIEW_INPUTS))
+	$(call run_layout,snoop_top,abstract,abstract_slow,FLOW_VIEW_CORNER=slow)
+
+$(TOP_LAYOUT)/snoop_top_%.lib: $(call stamps,$(TOP_VIEW_INPUTS))
+	$(call run_layout,snoop_top,abstract,abstract_$*,FLOW_VIEW_CORNER=$*)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+VIEW_DIR     := build/views
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+
+# $(call handoff,LEVEL)
+define handoff
+	@mkdir -p $(VIEW_DIR)/$(1)
+	cp build/$(1)/layout/$(1).gds build/$(1)/layout/$(1).lef $(VIEW_DIR)/$(1)/
+	cp build/$(1)/layout/final.v $(VIEW_DIR)/$(1)/$(1).v
+	cp build/$(1)/layout/final.spef $(VIEW_DIR)/$(1)/$(1).spef
+	$(foreach corner,$(VIEW_CORNERS),cp build/$(1)/layout/$(1)_$(word 1,$(subst :, ,$(corner))).lib \
+	  $(VIEW_DIR)/$(1)/$(1)_$(word 2,$(subst :, ,$(corner))).lib;)
+	cp constraints/$(1).sdc $(VIEW_DIR)/$(1)/$(1)_func.sdc
+	cp constraints/$(1)_shift.sdc $(VIEW_DIR)/$(1)/$(1)_shift.sdc
+endef
+
+.PHONY: views
+views: abstract-snoop_slice $(SLICE_LAYOUT)/snoop_slice.gds $(SLICE_LAYOUT)/final.v \
+    $(TOP_LAYOUT)/snoop_top.gds $(TOP_LAYOUT)/snoop_top.lef \
+    $(foreach corner,slow typical fast,$(TOP_LAYOUT)/snoop_top_$(corner).lib)
+	$(call handoff,snoop_slice)
+	$(call handoff,snoop_top)
+	@ls -l $(VIEW_DIR)/*
+
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
 # ----------------------------------------------------------------------------
@@ -246,9 +283,17 @@ endef
 $(foreach block,snoop_slice snoop_top,$(foreach stage,1_floorplan 2_place,\
   $(eval $(call picture,$(block),$(stage)))))
 
-$(eval $(call picture,snoop_slice,final))
+$(foreach block,snoop_slice snoop_top,$(eval $(call picture,$(block),final)))
+
+# The README's picture is the routed top at a coarser scale
+doc/images/readme_layout.png: $(call stamps,build/snoop_top/layout/final.def scripts/layout_picture.tcl \
+    flow/snoop_top/setup.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_BLOCK=snoop_top PICTURE_STAGE=final PICTURE_FILE=$@ \
+	  PICTURE_RESOLUTION=0.3 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl \
+	  > build/snoop_top/layout/picture_readme.log 2>&1
+	convert $@ -colors 64 PNG8:$@
 
 .PHONY: layout-pictures
 layout-pictures: $(foreach block,snoop_slice snoop_top,\
-  $(foreach stage,1_floorplan 2_place,doc/images/$(block)_$(stage).png)) \
-  doc/images/snoop_slice_final.png
+  $(foreach stage,1_floorplan 2_place final,doc/images/$(block)_$(stage).png)) \
+  doc/images/readme_layout.png
