@@ -32,7 +32,7 @@ CLOCKS_snoop_top   := clk hclk
 # is laid out and its views are written first
 BLOCK_LIBS_snoop_top := build/snoop_slice/layout/snoop_slice_slow.lib
 
-# Stage whose netlist and DEF CI proves and checks early
+# Stage whose netlist and DEF are checked before routing
 CI_STAGE_snoop_slice ?= 2_place
 
 # Own checks that make signoff runs beside the sign-off command
@@ -78,7 +78,7 @@ equiv-synth-$(1): build/$(1)/synth/$(1).v
 	@$$(call prove,$(1),$$<,,)
 
 bench-$(1):
-	signoff run -j 4 signoff/$(1).toml --only lock,design,bench,mutants
+	signoff run -j 4 signoff/$(1).toml --only lock,design,bench,coverage,mutants
 
 signoff-$(1): build/$(1)/layout/final.def build/$(1)/layout/$(1).gds build/$(1)/synth/$(1).v
 	signoff run -j 4 signoff/$(1).toml
@@ -95,9 +95,9 @@ synth: $(addprefix synth-,$(BLOCKS))
 
 .PHONY: equiv equiv-snoop_slice equiv-snoop_top
 
-# The slice's placed netlist holds scan, which the RTL lacks
-equiv-snoop_slice: build/snoop_slice/layout/$(CI_STAGE_snoop_slice).odb
-	@$(call prove,snoop_slice,$(<:.odb=.v),scan_en 0,scan_out)
+# The slice's routed netlist holds scan, which the RTL lacks
+equiv-snoop_slice: build/snoop_slice/layout/final.v
+	@$(call prove,snoop_slice,$<,scan_en 0,scan_out)
 
 equiv-snoop_top: equiv-synth-snoop_top
 
@@ -140,25 +140,26 @@ early-snoop_top: build/snoop_top/synth/snoop_top.v $(SLICE_CORNER_VIEWS)
 # The slice passes a whole run before the top, which reads its views
 signoff-snoop_top: signoff-snoop_slice
 
-signoff: signoff-snoop_top $(OWN_CHECKS)
+signoff: signoff-snoop_top $(OWN_CHECKS) views
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
 
-# The top is synthesized after the slice's placed view exists, so that it
-# is timed against the slice's arcs.
+# Both levels are built to GDS and checked, short of the whole sign-off run,
+# which needs up to 36 GB
 CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xprop \
-            place-snoop_slice check-placed-snoop_slice \
-            check-floorplan-snoop_slice equiv-snoop_slice early-snoop_slice \
-            abstract-snoop_slice synth-snoop_top early-snoop_top
+            place-snoop_slice check-placed-snoop_slice check-floorplan-snoop_slice \
+            early-snoop_slice gds-snoop_slice equiv-snoop_slice abstract-snoop_slice \
+            synth-snoop_top early-snoop_top gds-snoop_top \
+            check-routed flat-timing scan-shift slvt-share
 
 .PHONY: test ci
 test:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory SLICE_VIEW_STAGE=$(CI_STAGE_snoop_slice) $$step > build/ci/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
 	    echo "PASS $$step"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL $$step"; tail -n 40 build/ci/$$step.log; failed=$$((failed + 1)); \
