@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Words of the form key=value are settings, the rest are RTL files
-array set setting {macro_libs {} block_libs {} boxes {} resets {}}
+array set setting {macro_libs {} block_libs {} boxes {} resets {} keep {}}
 set rtl {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -59,6 +59,13 @@ read_rtl -top $block {*}$rtl
 link_design $block
 
 read_sdc -read_dir /opt/signoff constraints/$block.sdc
+
+# The reset synchronizers keep their own logic and output, or the test
+# bypass is merged into the logic that reads the reset and the raw reset
+# reaches registers past the synchronizer
+if {[llength $setting(keep)]} {
+  set_dont_touch $setting(keep)
+}
 
 # =============================================================================
 # Synthesis

@@ -20,7 +20,7 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; poppy --version; e
 # $(call synthesize,BLOCK)
 synthesize = gatesyn tools/synth.tcl block=$(1) \
   macro_libs='$(call macro_libs,$(1))' block_libs='$(BLOCK_LIBS_$(1))' \
-  boxes='$(BOXES_$(1))' resets='$(RESETS_$(1))' $(RTL_$(1))
+  boxes='$(BOXES_$(1))' resets='$(RESETS_$(1))' keep='$(KEEP_$(1))' $(RTL_$(1))
 
 SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 
