@@ -26,6 +26,9 @@ BOXES_snoop_top    := snoop_slice
 RESETS_snoop_slice := rst_n
 RESETS_snoop_top   := rst_n hresetn
 CLOCKS_snoop_slice := clk
+
+# Instances that synthesis keeps as written
+KEEP_snoop_top     := u_link_reset_sync u_ahb_reset_sync
 CLOCKS_snoop_top   := clk hclk
 
 # The top is synthesized against the slice's slow timing view, so the slice

@@ -2,8 +2,10 @@
 # tests.mk : own simulation checks beside the sign-off bench
 # =============================================================================
 
-# The kit's sequential cell models cover the clock gate cell in the RTL
-KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The kit's cell models cover the clock gate and the reset bypass cells in
+# the RTL
+KIT_CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,\
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 MACRO_MODELS    := $(wildcard tb/macros/*.sv)
 TEST_SOURCES    := $(RTL_snoop_top) $(MACRO_MODELS) $(KIT_CELL_MODELS) tb/snoop_ref_pkg.sv
 

@@ -19,7 +19,22 @@ module snoop_reset_sync (
     end
   end
 
-  // Scan takes the reset pin directly in test mode
-  assign rst_sync_n = test_mode ? rst_n : stage_q[1];
+  // Scan takes the reset pin directly in test mode. The bypass is built from
+  // kit cells, so that synthesis keeps it apart from the logic that reads the
+  // reset and test_mode held at 0 blocks the raw reset.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (stage_q[1]),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
