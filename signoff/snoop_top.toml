@@ -162,10 +162,10 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 # =============================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice0/scan_in[0]" = 0, "u_slice0/scan_in[1]" = 0, "u_slice0/scan_in[2]" = 0, "u_slice0/scan_in[3]" = 0, "u_slice0/scan_in[4]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains; the top's own segment of each chain now drives slice 0's scan input, which the RTL wires to the scan_in port, and which the slice reads only while scan_en is high"
 
 # =============================================================================
 # Power
