@@ -334,7 +334,11 @@ names one line.
 
 The top holds ``PROBE_DEPTH`` credits for each slice's probe queue and
 takes one for each probe or line write that it sends. The slice returns a
-credit each time it takes an entry out of its queue.
+credit each time it takes an entry out of its queue. A credit comes back
+fewer than ten cycles after it was taken, and the slice takes one entry
+every two cycles, so a burst of commands to one idle slice, each to a
+different translation set, is accepted at one command a cycle for at least
+39 commands at a ``PROBE_DEPTH`` of 24.
 
 8 Registers
 ===========
@@ -406,7 +410,10 @@ transfer after either reset ends is served normally.
 ============
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clock ports
-carry the 100 MHz test clock. The reset synchronizers are bypassed, every
+carry the 100 MHz test clock. The reset synchronizers are bypassed, so an
+asserted ``rst_n`` or ``hresetn`` forces ``cmd_ready``, ``ack_valid``,
+``upd_credit``, ``ahb_hreadyout`` and ``ahb_hresp`` low at once, without an
+edge. Every
 clock gate is enabled through its test input, and the macros' read, write
 and chip enables are held inactive. Chains 0 to 3 hold the link domain's
 flops: each starts at ``scan_in``, passes through the top's flops and then

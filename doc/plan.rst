@@ -452,11 +452,14 @@ shared         stream in one translation set, including a stream to one line
 latency        isolated commands at both slice slot phases
 collide        updates of both copies at every offset against TKILL and CPUSH, both ways,
                write port held busy
-ecc            single and double errors injected through ``ECC_INJECT``, status and error log
+ecc            single and double errors injected through ``ECC_INJECT``, status and error log,
+               and a back-door flip of every stored bit position in every way of every slice
 backpressure   ``ack_ready`` held low at random, 128 commands outstanding
-credits        update credits, updates without a credit, slice queue credits
+credits        update credits, updates without a credit, slice queue credits, a burst to one
+               idle slice at one command a cycle, a full pending table of line updates
 reject         unknown opcodes and nonzero reserved bits among valid commands
-link_reset     link reset alone in mid-traffic, an access in the first cycle after release
+link_reset     link reset alone in mid-traffic, an access in the first cycle after release,
+               both resets asserted in shift mode between clock edges
 ahb_reset      AHB reset alone in mid-transfer, an access in the first cycle after release
 random         constrained random mix of commands, updates, register accesses and stalls
 ============== ===============================================================================
@@ -509,11 +512,13 @@ Sign-off is the installed ``signoff`` command, run on the slice with
 ``signoff/snoop_top.toml``, which reads the slice's views. The limits come
 from the locked ``signoff/snoop_slice.limits.toml`` and
 ``signoff/snoop_top.limits.toml`` and are never relaxed. On every landing CI
-runs the lock, design and bench checks, the early check of each level, the
-floorplan check, and the flow through global placement of the top, whose
-netlist is then proved equivalent to the RTL. ``make signoff`` rebuilds both levels from
-a clean checkout to GDS and runs the command at both levels and the checks of
-section 8.3.
+runs the lock, design, bench, coverage and mutant checks of both levels,
+the early check of each level, the placed-design and floorplan checks of
+the slice, builds both levels to GDS, proves the routed slice equal to the
+RTL, and runs the checks of section 8.3 on the routed layouts. It leaves
+out the whole sign-off run, which takes up to 36 GB. ``make signoff``
+rebuilds both levels from a clean checkout to GDS, runs the command at both
+levels and the checks of section 8.3, and writes the hand-off views.
 
 The design is signed off when both levels report SIGNOFF PASS and the own
 checks pass. Until then each miss stands in ``signoff/pending`` with its

@@ -1490,6 +1490,36 @@ module snoop_tb;
     ahb_check_errors();
   endtask
 
+  // Word bit that holds a codeword position
+  function automatic int codeword_bit(input int position);
+    if (position == 0)
+      return 63;
+    if ((position & (position - 1)) == 0)
+      return 57 + $clog2(position);
+    return data_index(position);
+  endfunction
+
+  // Inverts one bit of each listed stored word through the macro models
+  task automatic inject_faults(input logic [1:0] slice, input logic [6:0] line_set, input int positions [8]);
+    logic [63:0] flip;
+    wait_idle();
+    foreach (positions[way]) begin
+      flip = 64'd1 << codeword_bit(positions[way]);
+      fakeram7_fault_pkg::fault_address[way] = line_set;
+      fakeram7_fault_pkg::fault_match[way]   = model.line[slice][line_set][way];
+      fakeram7_fault_pkg::fault_flip[way]    = flip;
+      fakeram7_fault_pkg::fault_applied[way] = 0;
+      model.line[slice][line_set][way] ^= flip;
+    end
+    fakeram7_fault_pkg::fault_count = 8;
+    wait_cycles(3);
+    fakeram7_fault_pkg::fault_count = 0;
+    foreach (positions[way])
+      if (fakeram7_fault_pkg::fault_applied[way] != 1)
+        fail($sformatf("bench: fault in slice %0d set %0d way %0d applied %0d times", slice, line_set, way,
+                       fakeram7_fault_pkg::fault_applied[way]));
+  endtask
+
   task automatic test_ecc();
     logic [6:0] line_set;
     for (int slice = 0; slice < 4; slice++) begin
@@ -1562,6 +1592,30 @@ module snoop_tb;
         ahb_check_errors();
         ahb_write(REG_ERR_STATUS, 32'hC);
       end
+
+    // Every codeword position of every way of every slice, inverted in the
+    // stored word. Way w of round r takes position (r + 8w) % 64. The probes
+    // go up the ways and each writes its way back clean, so every probe logs
+    // its own way.
+    for (int slice = 0; slice < 4; slice++)
+      for (int round = 0; round < 64; round++) begin
+        int          positions [8];
+        logic [41:0] page;
+        line_set = 7'(64 + round);
+        for (int way = 0; way < 8; way++) begin
+          page = 42'h1_0000 + 42'(slice * 4096 + round * 8 + way);
+          send_update(line_for(page, 6'(8 + way), 7'd9, 2'(slice), line_set, 3'(way),
+                               (way % 2 == 0) ? STATE_E : STATE_M));
+          positions[way] = (round + 8 * way) % 64;
+        end
+        inject_faults(2'(slice), line_set, positions);
+        for (int way = 0; way < 8; way++) begin
+          page = 42'h1_0000 + 42'(slice * 4096 + round * 8 + way);
+          probe_and_check(command_for((way % 2 == 0) ? OPCODE_CPUSH : OPCODE_TKILL, page, 6'(8 + way), 7'd9,
+                                      2'(slice), line_set));
+        end
+        ahb_write(REG_ERR_STATUS, 32'hC);
+      end
     finish_pass();
   endtask
 
@@ -1626,6 +1680,20 @@ module snoop_tb;
   // ==========================================================================
   // Credits
   // ==========================================================================
+
+  // Length of a burst to one idle slice that the top can launch without
+  // waiting. A probe takes its slice credit at edge 3, the credit comes back
+  // fewer than ten cycles later and counts from the edge after, and the
+  // slice frees one queue entry every second cycle.
+  function automatic int burst_without_wait(input int depth);
+    int held;
+    for (int count = 0; count < 1000; count++) begin
+      held = depth - count + ((count >= 10) ? (count - 10) / 2 + 1 : 0);
+      if (held < 1)
+        return count;
+    end
+    return 1000;
+  endfunction
 
   task automatic test_credits();
     logic [95:0] probe;
@@ -1693,9 +1761,14 @@ module snoop_tb;
     // Slice credit backlog. A burst to one slice takes all its queue
     // credits. In the rotating stream that follows, the slice gains one
     // credit every four cycles, so from the 16th command on the top holds
-    // one whenever a command for the slice arrives.
+    // one whenever a command for the slice arrives. The burst itself must
+    // not wait while the top still holds a credit for the slice.
     for (int slice = 0; slice < 4; slice++) begin
       int first;
+      int credit_run;
+      credit_run = burst_without_wait(probe_depth);
+      if (credit_run > 40)
+        fail("bench: slice burst shorter than its credit bound");
       for (int index = 0; index < 40; index++)
         send_command(command_for(OPCODE_CPUSH, 42'hD80 + 42'(index), 6'(index % 60), 7'd1, 2'(slice),
                                  7'(index)));
@@ -1706,6 +1779,10 @@ module snoop_tb;
                                  7'(index)));
       wait_idle();
       record_accepts = 1'b0;
+      for (int index = 1; index < credit_run; index++)
+        if (accept_cycles[index] != accept_cycles[index - 1] + 1)
+          fail($sformatf("slice %0d burst: command %0d accepted %0d cycles after the one before, with credits left",
+                         slice, index, accept_cycles[index] - accept_cycles[index - 1]));
       first = 40 + 16;
       for (int index = first + 1; index < accept_cycles.size(); index++)
         if (accept_cycles[index] != accept_cycles[index - 1] + 1)
@@ -1721,6 +1798,29 @@ module snoop_tb;
     for (int index = 0; index <= probe_depth; index++)
       send_command(command_for(OPCODE_CPUSH, 42'hB00 + 42'(index), 6'd4, 7'd1, 2'd1, 7'(index % 8)));
     wait_idle();
+
+    // Line updates to one slice on every credit. The slice writes one every
+    // second cycle, so the pending table fills and each of its entries holds
+    // line updates in turn. Update n writes slot n % 16, and the probes that
+    // follow show whether the last two updates of each slot kept their order.
+    for (int slice = 0; slice < 4; slice++) begin
+      int starved;
+      for (int index = 0; index < 160; index++)
+        send_update(line_for(42'hE000 + 42'(slice * 256 + index), 6'd6, 7'd2, 2'(slice), 7'(56 + index % 8),
+                             3'(index % 16 / 8 * 5), 2'((index / 16 + 1) % 4)));
+      starved = 0;
+      while (update_queue.size() != 0) begin
+        @(tick);
+        if (credits == 0)
+          starved++;
+      end
+      if (starved < 32)
+        fail($sformatf("slice %0d line stream: pending table full for %0d cycles only", slice, starved));
+      for (int index = 128; index < 160; index++)
+        send_command(command_for(OPCODE_CPUSH, 42'hE000 + 42'(slice * 256 + index), 6'd6, 7'd2, 2'(slice),
+                                 7'(56 + index % 8)));
+      wait_idle();
+    end
 
     // Updates beside commands, at the highest update rate
     random_update_percent  = 100;
@@ -1932,6 +2032,30 @@ module snoop_tb;
     $display("AHB transfers around link resets: %0d ERROR, %0d OKAY", ahb_errors_seen, ahb_okays_seen);
     if (ahb_errors_seen == 0)
       fail("no AHB transfer met a link reset");
+
+    // Both resets in shift mode, where they bypass their synchronizers. The
+    // window closes before the next clk edge, and the block then restarts
+    // in function mode.
+    @(posedge clk);
+    #(0.1);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    rst_n     = 1'b0;
+    hresetn   = 1'b0;
+    #(0.1);
+    if (cmd_ready !== 1'b0 || ack_valid !== 1'b0 || upd_credit !== 1'b0)
+      fail($sformatf("rst_n in shift mode leaves ready, valid and credit at %b%b%b", cmd_ready, ack_valid,
+                     upd_credit));
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
+      fail($sformatf("hresetn in shift mode leaves hreadyout and hresp at %b%b", ahb_hreadyout, ahb_hresp));
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    start_block();
+    send_pool_updates(40);
+    for (int index = 0; index < 100; index++)
+      send_command(random_command());
+    wait_idle();
+    ahb_check(REG_SCRATCH);
     finish_pass();
   endtask
 
