@@ -18,17 +18,28 @@ def box(match):
     return db.Box(x1, y1, x2, y2)
 
 
+def rect_lines(indent, region):
+    for polygon in region.each():
+        for piece in polygon.decompose_trapezoids():
+            bounds = piece.bbox()
+            yield (f"{indent}RECT {bounds.left / SCALE:.3f} {bounds.bottom / SCALE:.3f} "
+                   f"{bounds.right / SCALE:.3f} {bounds.top / SCALE:.3f} ;")
+
+
 # The first argument is the LEF, the rest are layers that are obstructed
 # over the whole extent of their shapes in place of the shapes themselves
 path = sys.argv[1]
 whole = set(sys.argv[2:])
 lines = open(path).read().splitlines()
 
-# Pin shapes by layer
+# Pin shapes by layer and by pin, with the line of each pin's last shape on
+# each layer
 pins = defaultdict(db.Region)
+pin_shapes = defaultdict(db.Region)
+last_rect = {}
 pin = None
 layer = None
-for line in lines:
+for index, line in enumerate(lines):
     found = re.match(r"^\s*PIN\s+(\S+)", line)
     if found:
         pin = found.group(1)
@@ -45,8 +56,10 @@ for line in lines:
     found = RECT.match(line)
     if found and layer:
         pins[layer].insert(box(found))
+        pin_shapes[(pin, layer)].insert(box(found))
+        last_rect[(pin, layer)] = index
 
-# Obstructions, rewritten layer by layer without the pin shapes
+# Obstructions by layer
 start = next(index for index, line in enumerate(lines) if re.match(r"^\s*OBS\s*$", line))
 end = next(index for index in range(start + 1, len(lines)) if re.match(r"^\s*END\s*$", lines[index]))
 obstructions = defaultdict(db.Region)
@@ -62,22 +75,48 @@ for line in lines[start + 1:end]:
     found = RECT.match(line)
     if found:
         obstructions[layer].insert(box(found))
+for layer in order:
+    obstructions[layer] = obstructions[layer].merged()
 
+# Metal that touches a pin on its own layer is the pin's own wire inside the
+# block, since the block has no shorts. Left as an obstruction it abuts the
+# pin shape, and the router's checker then reads the pin's end as a line end
+# against foreign metal. It joins the pin's shapes instead. A piece that
+# touches two pins stays an obstruction.
+insertions = defaultdict(list)
+joined = 0
+for (pin, layer), shapes in pin_shapes.items():
+    if layer in whole or layer not in obstructions:
+        continue
+    touching = obstructions[layer].interacting(shapes)
+    if touching.is_empty():
+        continue
+    if not touching.interacting(pins[layer] - shapes).is_empty():
+        print(f"lef_clear_pins: metal at {pin} touches another pin and stays an obstruction")
+        continue
+    obstructions[layer] -= touching
+    index = last_rect[(pin, layer)]
+    indent = re.match(r"^(\s*)", lines[index]).group(1)
+    insertions[index].extend(rect_lines(indent, touching - shapes))
+    joined += 1
+
+# Obstructions, rewritten layer by layer without the pin shapes
 indent = re.match(r"^(\s*)", lines[start]).group(1)
 body = []
 removed = 0
 for layer in order:
-    before = obstructions[layer].merged()
+    before = obstructions[layer]
     if layer in whole:
         before = db.Region(before.bbox())
     after = (before - pins[layer]).merged() if layer in pins else before
     removed += 1 if layer in pins and (before ^ after).area() > 0 else 0
     body.append(f"{indent}   LAYER {layer} ;")
-    for polygon in after.each():
-        for piece in polygon.decompose_trapezoids():
-            bounds = piece.bbox()
-            body.append(f"{indent}     RECT {bounds.left / SCALE:.3f} {bounds.bottom / SCALE:.3f} "
-                        f"{bounds.right / SCALE:.3f} {bounds.top / SCALE:.3f} ;")
+    body.extend(rect_lines(f"{indent}     ", after))
 
-open(path, "w").write("\n".join(lines[:start + 1] + body + lines[end:]) + "\n")
-print(f"lef_clear_pins: pin shapes cut from the obstructions of {removed} layers in {path}")
+head = []
+for index, line in enumerate(lines[:start + 1]):
+    head.append(line)
+    head.extend(insertions.get(index, []))
+open(path, "w").write("\n".join(head + body + lines[end:]) + "\n")
+print(f"lef_clear_pins: pin shapes cut from the obstructions of {removed} layers, "
+      f"own wires joined to {joined} pin shapes in {path}")
