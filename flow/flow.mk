@@ -77,8 +77,11 @@ SLICE_VIEW_INPUTS := $(snoop_slice_SETUP) flow/snoop_slice/abstract.tcl \
 
 # The slow session also writes the LEF. Its obstructions then lose the pin
 # shapes, because the slice's own wires on a pin would block the top, and
-# the layers that the top never uses over a slice are closed whole.
-SLICE_CLOSED_LAYERS := M1 M2 M3 V1 V2 LVTN LVTP RVTN RVTP SLVTN SLVTP
+# the layers that the top never uses over a slice are closed whole. The
+# abstract holds no vias, so V3 and V4 are closed over the whole outline,
+# which keeps the top's vias onto the side pins in the channels, clear of
+# the slice's own vias beside its pins.
+SLICE_CLOSED_LAYERS := M1 M2 M3 V1 V2 LVTN LVTP RVTN RVTP SLVTN SLVTP +V3 +V4
 build/snoop_slice/layout/snoop_slice.lef build/snoop_slice/layout/snoop_slice_slow.lib &: \
     $(call stamps,$(SLICE_VIEW_INPUTS) flow/lib/lef_clear_pins.py)
 	$(call run_layout,snoop_slice,abstract,abstract_slow,FLOW_VIEW_CORNER=slow FLOW_ABSTRACT_STAGE=$(SLICE_VIEW_STAGE))

@@ -27,10 +27,15 @@ def rect_lines(indent, region):
 
 
 # The first argument is the LEF, the rest are layers that are obstructed
-# over the whole extent of their shapes in place of the shapes themselves
+# over the whole extent of their shapes in place of the shapes themselves,
+# or, written +LAYER, over the whole outline of the block
 path = sys.argv[1]
-whole = set(sys.argv[2:])
+whole = {name for name in sys.argv[2:] if not name.startswith("+")}
+outline_layers = [name[1:] for name in sys.argv[2:] if name.startswith("+")]
 lines = open(path).read().splitlines()
+size = next(re.match(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line) for line in lines
+            if re.match(r"^\s*SIZE\s", line))
+outline = db.Box(0, 0, round(float(size.group(1)) * SCALE), round(float(size.group(2)) * SCALE))
 
 # Pin shapes by layer and by pin, with the line of each pin's last shape on
 # each layer
@@ -75,6 +80,10 @@ for line in lines[start + 1:end]:
     found = RECT.match(line)
     if found:
         obstructions[layer].insert(box(found))
+for layer in outline_layers:
+    if layer not in order:
+        order.append(layer)
+    obstructions[layer] = db.Region(outline)
 for layer in order:
     obstructions[layer] = obstructions[layer].merged()
 

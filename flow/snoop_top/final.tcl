@@ -29,8 +29,9 @@ report_design_area
 
 # Bumps stand on a square grid of bump_pitch, with as many rows and columns
 # as fit whole pads on the die, centred, VDD and VSS alternating. Each bump
-# feeds the M9 straps of its net under its pad. The list is written for the
-# sign-off IR check.
+# feeds the M9 straps of its net under its pad along the pad's whole height,
+# one point for each strap width. The list is written for the sign-off IR
+# check.
 set db_block [ord::get_db_block]
 set die [$db_block getDieArea]
 set strap_x(VDD) {}
@@ -68,8 +69,13 @@ for {set row 0} {$row < [llength $rows]} {incr row} {
     set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     incr bumps($net_name)
     foreach centre [lsort -unique -integer $strap_x($net_name)] {
-      if {abs([dbu_to_um $centre] - $x) <= $bump_pad / 2.0} {
-        lappend points($net_name) [format {["M9", %.3f, %.3f]} [dbu_to_um $centre] $y]
+      if {abs([dbu_to_um $centre] - $x) > $bump_pad / 2.0} {
+        continue
+      }
+      for {set offset [expr {($pdn_mesh_width - $bump_pad) / 2.0}]} \
+          {$offset <= ($bump_pad - $pdn_mesh_width) / 2.0 + 0.001} \
+          {set offset [expr {$offset + $pdn_mesh_width}]} {
+        lappend points($net_name) [format {["M9", %.3f, %.3f]} [dbu_to_um $centre] [expr {$y + $offset}]]
       }
     }
   }

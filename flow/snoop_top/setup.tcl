@@ -77,16 +77,16 @@ set pin_spacing_tracks 4
 # Power grid
 # ----------------------------------------------------------------------------
 
-set pdn_m5_width       0.312
+set pdn_m5_width       0.600
 set pdn_m5_pitch       2.700
 set pdn_m6_width       0.288
 set pdn_m6_pitch       5.400
 set pdn_m6_offset      4.400
 set pdn_m7_width       0.544
 set pdn_m7_per_slice   11
-set pdn_mesh_width     1.600
-set pdn_m8_pitch       8.000
-set pdn_m9_pitch       8.000
+set pdn_mesh_width     2.000
+set pdn_m8_pitch       6.200
+set pdn_m9_pitch       6.200
 set pdn_v6_cut_pitch   0.078
 set pdn_v8_cut_pitch   0.114
 set bump_pitch         40.000
