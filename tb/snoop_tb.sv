@@ -1946,6 +1946,7 @@ module snoop_tb;
     realtime phase;
     realtime release_time;
     longint  first_edge;
+    longint  assert_cycle;
     send_pool_updates(40);
     for (int round = 0; round < 4; round++) begin
       // Odd number of transfers before the reset (R5)
@@ -1961,17 +1962,32 @@ module snoop_tb;
       ack_ready_mode    = (round == 1) ? 1 : 2;
       ack_ready_percent = 70;
       wait_cycles(150 + random_below(100));
-      link_reset_ahb_on = 1'b1;
-      fork
-        link_reset_ahb_traffic();
-      join_none
+      if (round != 0) begin
+        link_reset_ahb_on = 1'b1;
+        fork
+          link_reset_ahb_traffic();
+        join_none
+      end
       wait_cycles(random_below(20));
+
+      // The first round holds rst_n for the shortest time allowed, eight
+      // edges, and asserts it seven edges after a TKILL or CPUSH was taken,
+      // so that its probe is in the slice tag pipeline. It runs no AHB
+      // traffic into the reset, because draining that traffic would lengthen
+      // the reset.
+      if (round == 0) begin
+        while (!(last_accept_cycle == cycle && inflight_queue.size() != 0 &&
+                 inflight_queue[$].data[3:0] inside {OPCODE_TKILL, OPCODE_CPUSH}))
+          @(tick);
+        wait_cycles(6);
+      end
       phase = 0.001 * (1 + random_below(int'(clock_period * 1000.0) - 2));
       @(posedge clk);
       #(phase);
       rst_n = 1'b0;
+      assert_cycle = cycle;
       random_on = 1'b0;
-      wait_cycles(3 + random_below(20));
+      wait_cycles((round == 0) ? 3 : 3 + random_below(20));
       link_reset_ahb_on = 1'b0;
       while (link_reset_ahb_running)
         @(posedge hclk);
@@ -2003,6 +2019,8 @@ module snoop_tb;
       join
       if (release_cycle != first_edge - 1)
         fail("bench: link reset released at the wrong edge");
+      if (round == 0 && release_cycle - assert_cycle != 8)
+        fail($sformatf("bench: shortest link reset held for %0d edges", release_cycle - assert_cycle));
       ack_ready_mode    = 0;
       link_reset_ahb_on = 1'b1;
       fork
