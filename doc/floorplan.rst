@@ -206,26 +206,31 @@ standard-cell rows of the top region and channels (4,280 of 9,267 um2).
 ------------------
 
 The two translation ways (``fakeregfile_64x64``) and the reorder buffer
-(``fakeregfile_128x64``) form one column 7.992 from the west edge. The kit
-puts their signal pins on the west edge, so all three are mirrored (MY) to
-face east, towards the reconcile and reorder buffer logic. The buffer is at
-the foot, beside the acknowledgment pins. The column is centred in the
-height with gaps of 1.008, and every macro y is on the M4 pitch of 0.048.
+(``fakeregfile_128x64``) stand at the west end of the top region, outside
+the reserved M6 band. There a macro's M4 supply pins reach the M6 straps
+over M5 alone, and the register file that stood in the band read twice the
+static drop of the others (run 045). The kit puts their signal pins on the
+west edge, so all three are mirrored (MY) to face east, towards the
+reconcile and reorder buffer logic. The buffer is at the foot of the west
+column, beside the acknowledgment pins, and the two ways stand side by side
+in the north third, next to the translation logic. Every macro y is on the
+M4 pitch of 0.048, with 1.008 to the keep-out at the die edge.
 
-The table gives the column as placed.
+The table gives the register files as placed.
 
-======================= ============= ======== ================== ====================
-Instance                Cell          x        y                  Orientation
-======================= ============= ======== ================== ====================
-reorder buffer          128x64         7.992    2.256 to 35.856   MY
-translation way 0       64x64          7.992   36.864 to 64.864   MY
-translation way 1       64x64          7.992   65.904 to 93.904   MY
-======================= ============= ======== ================== ====================
+======================= ============= ========= ================== ====================
+Instance                Cell          x         y                  Orientation
+======================= ============= ========= ================== ====================
+reorder buffer          128x64         7.992     2.112 to 35.712   MY
+translation way 1       64x64          7.992    66.048 to 94.048   MY
+translation way 0       64x64         27.000    66.048 to 94.048   MY
+======================= ============= ========= ================== ====================
 
-The column is 91.6 tall, so about 2.2 remain above and below it. Nets
-between the west pins and the logic east of the column cross it on M5 to M7,
-never on M6 in the reserved band, and the strip west of the column keeps its
-rows for the port buffers.
+The buffer reaches 3.7 into the band at its head. The 10.6 between way 1
+and way 0 take way 1's pins and the cells beside them. Nets between the west
+pins and the logic east of the macros cross them on M5 to M7, never on M6
+in the reserved band, and the strip west of the column keeps its rows for
+the port buffers.
 
 6.2 Pins
 --------
@@ -418,11 +423,11 @@ Layer Width    Pitch    Direction      Extent
 ===== ======== ======== ============== =========================================================
 M1    0.018    rows     horizontal     top region and channels
 M2    0.018    rows     horizontal     top region and channels
-M5    0.312    2.700    vertical       top region and channels
+M5    0.600    2.700    vertical       top region and channels
 M6    0.288    5.400    horizontal     top region and channels, outside both bands
 M7    0.544    7.228    vertical       whole die, joined to the slices' M6 pairs
-M8    1.600    8.000    horizontal     whole die
-M9    1.600    8.000    vertical       whole die, supply pins
+M8    2.000    6.200    horizontal     whole die
+M9    2.000    6.200    vertical       whole die, supply pins
 ===== ======== ======== ============== =========================================================
 
 The M7 pitch is the slice pitch over 11 (79.488 / 11, on a 0.004 grid), so
@@ -437,7 +442,8 @@ straps, so the top's M6 straps end at the slice edges.
 The default via arrays break the via spacing rules above M6, so the M6 to M7
 connections use a cut pitch of 0.078 and the M8 to M9 connections a cut
 pitch of 0.114. The register files are joined from M5 to their M4 pins, like
-the slice ways.
+the slice ways. M8 and M9 are 2.0 wide, the widest that the kit allows, and
+stand 1.1 apart, because metal 1.0 wide or more needs 1.0 of spacing.
 
 8.4 Top IR share
 ----------------
@@ -447,9 +453,11 @@ from bumps on the 40 um pitch that the integration notes assume, with VDD
 and VSS alternating like a checkerboard. The bumps are taken as pads of 16,
 and the block holds as many rows and columns of them as fit whole pads on
 the die, centred: 3 rows by 10 columns, 15 VDD and 15 VSS bumps. Each bump
-feeds the M9 straps of its net under its pad, two straps a bump. The final
-stage writes these 60 feed points (``power_sources.toml``), which the
-sign-off configuration gives to the IR check as its sources.
+feeds the M9 straps of its net under its pad along the pad's whole height,
+one feed point for every 2.0 of strap, which is how a pad contacts the
+straps under it. The final stage writes these points
+(``power_sources.toml``), which the sign-off configuration gives to the IR
+check as its sources.
 
 ================================================= =========== =====================================
 Item                                              Value       Derivation
@@ -457,12 +465,16 @@ Item                                              Value       Derivation
 block power                                       118 mW      4 x (8 + 8 x 2.0) slices, 15 + 3 x 2.5 top
 power density                                     2.96 W/mm2  over 414.7 x 96.1
 current per VDD bump                              11 mA       15 VDD bumps over the die
-mesh sheet resistance, each direction             2.0 ohm/sq  0.4 ohm/sq x 8.0 / 1.6
-estimate, worst rail                              about 6 mV  0.9 %, M7 joins included, within 1.75 %
+mesh sheet resistance, each direction             1.24 ohm/sq 0.4 ohm/sq x 6.2 / 2.0
 ================================================= =========== =====================================
 
-These are estimates until the sign-off IR check has run at the stated macro
-powers.
+With the register files in one column, translation way 0 stood in the
+reserved M6 band, and the sign-off IR check read 2.91 % on VDD at its
+pins, where they reach the M6 straps over M5 alone, 14 to 19 um each way.
+Widening M5 or M6 moved that point by less than 1 mV in the project's own
+estimate, while moving way 0 out of the band halved it (run 045). The
+result of the sign-off IR check on the present floorplan is given in
+run 045 and the README.
 
 9 Scan
 ======

@@ -419,8 +419,10 @@ die            about 450 x 118
 The slice size follows from 21,000 cells at 0.13 um2 (2730 um2) and eight
 16.72 x 21.6 um macros (2889 um2). At 52% utilization these need about
 10,800 um2, which at 1.3:1 gives 91 x 118 um. The top region takes the
-slice's height. Its macro column (28 + 28 + 33.6 = 89.6 um tall) stands about
-8 um from the west edge with the pins facing east.
+slice's height. Its three register files stand about 8 um from the west
+edge with the pins facing east, outside the middle-third band: the reorder
+buffer in the south third and the two translation ways side by side in the
+north third.
 
 Two M6 bands run east-west. The fabric's band is the middle third of the
 height (y of about 39 to 79 um) over the whole die, and neither level draws M6
@@ -519,6 +521,14 @@ RTL, and runs the checks of section 8.3 on the routed layouts. It leaves
 out the whole sign-off run, which takes up to 36 GB. ``make signoff``
 rebuilds both levels from a clean checkout to GDS, runs the command at both
 levels and the checks of section 8.3, and writes the hand-off views.
+
+The RTL is frozen from commit ``7d32c04``, which holds the reset
+synchronizers with their kept bypass cells. From there on a change to the
+RTL is made as an ECO: the frozen RTL and scripts stay as they are, and the
+change is a script on the routed database with its own sign-off
+configuration, as the requirements describe. The outline of each level
+(slice 74.304 x 96.120, top 414.720 x 96.120) joins the locked limits at
+this point.
 
 The design is signed off when both levels report SIGNOFF PASS and the own
 checks pass. Until then each miss stands in ``signoff/pending`` with its

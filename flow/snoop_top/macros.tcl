@@ -1,5 +1,5 @@
 # ============================================================================
-# macros.tcl : snoop_top slices and register-file column
+# macros.tcl : snoop_top slices and register files
 # ============================================================================
 
 # Slices abut eastward, each behind its own channel
@@ -15,40 +15,39 @@ foreach inst $slices index {0 1 2 3} {
   $inst setPlacementStatus FIRM
 }
 
-# Register-file column, mirrored (MY) to face the kit's west-edge pins east.
-# The reorder buffer is at the foot, by the acknowledgment pins, and the
-# column is centred in the height on the M4 pitch.
-set xlate_ways [instances_of_master $xlate_macro]
+# Register files, mirrored (MY) to face the kit's west-edge pins east. None
+# stands in the reserved band, where its pins could reach the M6 straps over
+# M5 alone: the reorder buffer is at the foot of the west column, by the
+# acknowledgment pins, translation way 1 at its head, and translation way 0
+# beside way 1 further east, both ways in the north third by the
+# translation logic.
+set xlate_ways [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [instances_of_master $xlate_macro]]
 set rob        [instances_of_master $rob_macro]
 if {[llength $xlate_ways] != 2 || [llength $rob] != 1} {
   error "snoop_top needs two $xlate_macro and one $rob_macro"
 }
-set column [concat $rob $xlate_ways]
-set column_height [expr {2 * $macro_gap}]
-foreach inst $column {
-  set column_height [expr {$column_height + [lindex [master_size [[$inst getMaster] getName]] 1]}]
-}
 set m4_pitch [dbu_to_um [[[ord::get_db_tech] findLayer M4] getPitch]]
-set y [expr {round(($die_height - $column_height) / 2.0 / $m4_pitch) * $m4_pitch}]
-if {$y < $macro_keepout} {
-  error [format "register-file column (%.2f um) does not fit the die height %.2f" \
-    $column_height $die_height]
+proc on_m4 {value} {
+  return [expr {round($value / $::m4_pitch) * $::m4_pitch}]
 }
-set rob_y $y
-foreach inst $column {
-  place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation MY -exact
-  set y [expr {$y + [lindex [master_size [[$inst getMaster] getName]] 1] + $macro_gap}]
-  set y [expr {ceil($y / $m4_pitch - 1e-6) * $m4_pitch}]
+set rob_y   [on_m4 [expr {$macro_keepout + $macro_gap}]]
+set way_height [lindex [master_size $xlate_macro] 1]
+set ways_y  [on_m4 [expr {$die_height - $macro_keepout - $macro_gap - $way_height}]]
+if {$ways_y < $band_high} {
+  error [format "translation ways at %.3f reach into the band, which ends at %.3f" $ways_y $band_high]
 }
-
-# Keep-out around the column. The strip west of it keeps its rows for the
-# port buffers of the command and acknowledgment pins.
+set places [list [list [lindex $rob 0] $macro_x $rob_y] \
+  [list [lindex $xlate_ways 1] $macro_x $ways_y] \
+  [list [lindex $xlate_ways 0] $second_macro_x $ways_y]]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set column_top 0
-foreach inst [concat $rob $xlate_ways] {
+foreach place $places {
+  lassign $place inst x y
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
   $inst setPlacementStatus FIRM
-  set column_top [expr {max($column_top, [[$inst getBBox] yMax] / double($dbu))}]
+  set box [$inst getBBox]
+  block_placement [expr {[$box xMin] / double($dbu) - $macro_keepout}] \
+    [expr {[$box yMin] / double($dbu) - $macro_keepout}] \
+    [expr {[$box xMax] / double($dbu) + $macro_keepout}] \
+    [expr {[$box yMax] / double($dbu) + $macro_keepout}]
 }
-set column_right [expr {$macro_x + [[[lindex $rob 0] getMaster] getWidth] / double($dbu)}]
-block_placement [expr {$macro_x - $macro_keepout}] [expr {$rob_y - $macro_keepout}] \
-  [expr {$column_right + $macro_keepout}] [expr {$column_top + $macro_keepout}]

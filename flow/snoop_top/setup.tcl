@@ -56,6 +56,7 @@ set top_band_high      4.000
 set macro_x            7.992
 set macro_gap          1.008
 set macro_keepout      1.080
+set second_macro_x     27.000
 
 # ----------------------------------------------------------------------------
 # Channels
