@@ -151,24 +151,24 @@ the top's extracted parasitics and each slice instance's own copy of the
 slice's, and times every lane from its launch register to its receiving
 register. It uses the top's constraints of each mode with the sign-off
 derates and uncertainty, and the 10 % derate on the way macros. The worst
-slack of each bus in function mode, from run 044, is entered below.
+slack of each bus in function mode, from run 045, is entered below.
 
 ====================== ==================== ==================== ====================
 Bus                    Setup at SS          Hold at SS           Hold at FF
 ====================== ==================== ==================== ====================
-command to slice 0     832.7 ps             54.9 ps              21.9 ps
-command to slice 1     711.3 ps             123.7 ps             56.0 ps
-command to slice 2     633.3 ps             187.6 ps             88.8 ps
-command to slice 3     541.1 ps             229.3 ps             105.8 ps
-response from slice 0  728.9 ps             188.5 ps             81.7 ps
-response from slice 1  629.0 ps             252.3 ps             127.7 ps
-response from slice 2  495.6 ps             337.7 ps             184.3 ps
-response from slice 3  370.6 ps             400.4 ps             226.4 ps
+command to slice 0     821.1 ps             72.1 ps              34.1 ps
+command to slice 1     709.6 ps             129.5 ps             65.5 ps
+command to slice 2     618.9 ps             194.9 ps             93.0 ps
+command to slice 3     567.4 ps             223.9 ps             107.1 ps
+response from slice 0  717.1 ps             177.7 ps             76.2 ps
+response from slice 1  632.0 ps             240.1 ps             124.9 ps
+response from slice 2  493.1 ps             328.2 ps             179.0 ps
+response from slice 3  368.8 ps             398.2 ps             226.8 ps
 ====================== ==================== ==================== ====================
 
 Shift mode gives the same hold figures, and more than 9 ns of setup slack on
 every bus. Over all paths between registers of both levels the worst flat
-slack is 93.9 ps for setup at SS and 9.4 ps for hold at FF, in both modes.
+slack is 93.9 ps for setup at SS and 6.7 ps for hold at FF, in both modes.
 The slice's Liberty view times each input against a single clock arrival
 inside the slice, while the input registers sit on leaves up to 31 ps
 later at FF, so the view reads hold into a slice too well. The top's hold
@@ -179,8 +179,8 @@ Port paths are left to the top's sign-off, because flat timing counts the
 port budgets from the mean clock arrival over the slices' registers too,
 which lies later than the top's own.
 
-The setup slack falls by 80 to 120 ps for each slice that a command lane
-crosses, and by 60 to 135 ps for each slice that a response lane crosses,
+The setup slack falls by 50 to 110 ps for each slice that a command lane
+crosses, and by 85 to 140 ps for each slice that a response lane crosses,
 because the response is also launched by a later slice clock. With 1000 fF
 added on one channel strap of the command bus to slice 3 (the loaded-lane
 test case), the check fails by 827 ps on that bus.

@@ -425,19 +425,21 @@ M1    0.018    rows     horizontal     top region and channels
 M2    0.018    rows     horizontal     top region and channels
 M5    0.600    2.700    vertical       top region and channels
 M6    0.288    5.400    horizontal     top region and channels, outside both bands
-M7    0.544    7.228    vertical       whole die, joined to the slices' M6 pairs
+M7    0.544    3.612    vertical       whole die, joined to the slices' M6 pairs
 M8    2.000    6.200    horizontal     whole die
 M9    2.000    6.200    vertical       whole die, supply pins
 ===== ======== ======== ============== =========================================================
 
-The M7 pitch is the slice pitch over 11 (79.488 / 11, on a 0.004 grid), so
+The M7 pitch is the slice pitch over 22 (79.488 / 22, on a 0.004 grid), so
 the straps stand alike over every slice, and a VDD and a VSS strap sit in the
-middle of each channel, 1.807 either side of its centre. The rows of
-channels 1 to 4 reach the mesh only through these two straps. Over a slice
-the nearest strap is then 2.8 inside its edge, clear of the ends of the
-top's M6 straps, where a via breaks into pieces that violate the cut
-spacing. Over each slice the top closes M6 except on the slice's own M6
-straps, so the top's M6 straps end at the slice edges.
+middle of each channel, 0.903 either side of its centre. Over a slice the
+straps stay clear of its edges, where the top's M6 straps end and a via
+breaks into pieces that violate the cut spacing. Over each slice the top
+closes M6 except on the slice's own M6 straps, so the top's M6 straps end at
+the slice edges. The sign-off IR check takes each slice's own power into
+the top grid where the top's M7 straps cross the slice's M6 straps, and
+with 11 straps to a slice pitch every slice read about 18 mV. Doubling the
+straps brought this to 12.2 mV (run 045).
 
 The default via arrays break the via spacing rules above M6, so the M6 to M7
 connections use a cut pitch of 0.078 and the M8 to M9 connections a cut
@@ -472,9 +474,10 @@ With the register files in one column, translation way 0 stood in the
 reserved M6 band, and the sign-off IR check read 2.91 % on VDD at its
 pins, where they reach the M6 straps over M5 alone, 14 to 19 um each way.
 Widening M5 or M6 moved that point by less than 1 mV in the project's own
-estimate, while moving way 0 out of the band halved it (run 045). The
-result of the sign-off IR check on the present floorplan is given in
-run 045 and the README.
+estimate, while moving way 0 out of the band halved it. With the register
+files out of the band and two M7 straps to each of the old ones, the check
+reads 1.746 % on VDD and 1.540 % on VSS, both at slice 3, and 7.4 mV at
+the worst register file (run 045). The margin on VDD is 0.03 mV.
 
 9 Scan
 ======

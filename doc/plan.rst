@@ -524,9 +524,11 @@ levels and the checks of section 8.3, and writes the hand-off views.
 
 The RTL is frozen from commit ``7d32c04``, which holds the reset
 synchronizers with their kept bypass cells. From there on a change to the
-RTL is made as an ECO: the frozen RTL and scripts stay as they are, and the
-change is a script on the routed database with its own sign-off
-configuration, as the requirements describe. The outline of each level
+RTL is made as an ECO: the frozen RTL and scripts stay as they are, so that
+make rebuilds the frozen database, and the change is a script on that
+database, with any RTL or test change as a patch that make applies to a
+copy, and a sign-off configuration of its own with the same limits. The
+outline of each level
 (slice 74.304 x 96.120, top 414.720 x 96.120) joins the locked limits at
 this point.
 
