@@ -159,3 +159,85 @@ The drop of the top and the slice together was not computed as one grid;
 the two levels' figures are added. The margin of the top's VDD drop is
 0.03 mV, so any change to the grid or to the slices' power needs the check
 again.
+
+5 Sign-off excerpts
+==================
+
+The check lines of the two final whole runs are given below, the slice's
+first.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 6 s
+   PASS  grid         7 of 7 items passed, 8 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  design       14 of 14 items passed, 31 s
+   PASS  lvs          7 of 7 items passed, 50 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  routing      6 of 6 items passed, 101 s
+   PASS  crossings    2 of 2 items passed, 139 s
+   PASS  macros       7 of 7 items passed, 282 s
+   PASS  coverage     3 of 3 items passed, 283 s
+   PASS  parasitics   3 of 3 items passed, 346 s
+   PASS  electrical   13 of 13 items passed, 347 s
+   PASS  slack        36 of 36 items passed, 347 s
+   PASS  corners      11 of 11 items passed, 347 s
+   PASS  power        3 of 3 items passed, 352 s
+   PASS  clocks       10 of 10 items passed, 478 s
+   PASS  constrained  19 of 19 items passed, 478 s
+   PASS  exceptions   3 of 3 items passed, 478 s
+   PASS  sdc          20 of 20 items passed, 479 s
+   PASS  rtl          7 of 7 items passed, 495 s
+   PASS  bench        14 of 14 items passed, 584 s
+   PASS  ir           2 of 2 items passed, 619 s
+   PASS  gatesim      22 of 22 items passed, 647 s
+   PASS  drc          3 of 3 items passed, 648 s
+   PASS  mutants      2 of 2 items passed, 714 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 24 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  grid         7 of 7 items passed, 44 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  crossings    6 of 6 items passed, 155 s
+   PASS  rtl          6 of 6 items passed, 162 s
+   PASS  equiv        6 of 6 items passed, 163 s
+   PASS  lvs          7 of 7 items passed, 204 s
+   PASS  parasitics   3 of 3 items passed, 224 s
+   PASS  electrical   13 of 13 items passed, 224 s
+   PASS  slack        42 of 42 items passed, 224 s
+   PASS  corners      11 of 11 items passed, 224 s
+   PASS  macros       15 of 15 items passed, 1000 s
+   PASS  power        4 of 4 items passed, 1108 s
+   PASS  routing      6 of 6 items passed, 1768 s
+   PASS  bench        15 of 15 items passed, 1858 s
+   PASS  coverage     3 of 3 items passed, 1941 s
+   PASS  constrained  19 of 19 items passed, 1956 s
+   PASS  clocks       13 of 13 items passed, 1956 s
+   PASS  exceptions   3 of 3 items passed, 1956 s
+   PASS  sdc          21 of 21 items passed, 1956 s
+   PASS  ir           2 of 2 items passed, 1997 s
+   PASS  gatesim      22 of 22 items passed, 2176 s
+   PASS  drc          3 of 3 items passed, 2569 s
+   PASS  mutants      2 of 2 items passed, 2600 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS snoop_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
