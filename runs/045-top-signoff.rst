@@ -241,3 +241,25 @@ first.
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS snoop_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+6 Own checks seen to fail
+=========================
+
+Each of the project's checks that this run relies on was shown to fail on
+a bad input. The scan shift simulation and the reserved-band check are new
+here; the placed-design check and the SLVT share were shown in runs 020
+and 021.
+
+============================================ ====================================================================
+Bad input                                    Result
+============================================ ====================================================================
+slice netlist, two scan inputs of chain 1    ``MISMATCH snoop_slice chain 1: netlist holds 777 flops, map 782``,
+swapped                                      and with the map's expectations ``SCAN SHIFT FAIL: 1 of 5 chains``
+top netlist, slice 2's scan_in[0] and [1]    ``scan_chains: chain 0: u_slice1/scan_out[1] feeds u_slice2/scan_in[0]``,
+swapped                                      and 2,274 mismatches on chains 0 and 1 in simulation
+slice chain 0 expected one flop short        ``chain 0 cycle 781: scan_out is x``, ``SCAN SHIFT FAIL: 1 of 5 chains``
+routed slice DEF with one M6 wire moved      ``FAIL band_m6_free 1 M6 shapes in a reserved band``
+into the band
+routed top DEF with slice 1 moved 6 um east  ``FAIL channel_widths 5.184 11.184 -0.816 5.184 5.184 um, at most 10.0``
+routed slice DEF checked as a placed one     ``FAIL utilization 56.1% of the standard-cell area, target 52%``
+============================================ ====================================================================
