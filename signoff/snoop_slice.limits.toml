@@ -33,3 +33,9 @@ figure = "slice_aspect_ratio"
 value = "die_height_um / die_width_um"
 min = 1.27
 max = 1.33
+
+# Outline at 52 % utilization, frozen with the RTL (74.304 x 96.120 um)
+[[goal]]
+figure = "die_area_um2"
+min = 6990
+max = 7150

@@ -83,3 +83,9 @@ max = 2000
 [[goal]]
 figure = "bench_ack_latency_cycles"
 max = 18
+
+# Strip outline, frozen with the RTL: top region, four slices at 52 %
+# utilization and five channels (414.720 x 96.120 um)
+[[goal]]
+figure = "die_area_um2"
+max = 39900
