@@ -43,6 +43,7 @@ OWN_CHECKS := bus-latency xprop slvt-share check-routed flat-timing scan-shift
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/bus_plan.mk
 include $(wildcard model/model.mk)
 include tests/tests.mk
 
