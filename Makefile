@@ -39,7 +39,7 @@ BLOCK_LIBS_snoop_top := build/snoop_slice/layout/snoop_slice_slow.lib
 CI_STAGE_snoop_slice ?= 2_place
 
 # Own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := bus-latency xprop slvt-share check-routed flat-timing scan-shift
+OWN_CHECKS := bus-latency xprop slvt-share check-routed flat-timing scan-shift view-check
 
 include tools/tools.mk
 include flow/flow.mk
@@ -117,6 +117,23 @@ equiv: equiv-snoop_slice equiv-snoop_top
 .PHONY: slvt-share
 slvt-share: build/snoop_slice/layout/final.def build/snoop_top/layout/final.def
 	@for def in $^; do scripts/slvt_share.sh $$def 28 || exit 1; done
+
+# Every slice input reads hold through the slice's views no more than the
+# hold uncertainty better than in flat timing of both routed levels
+VIEW_CHECK_DIR := build/view_check
+.PHONY: view-check
+view-check: $(foreach corner,slow fast,build/snoop_slice/layout/snoop_slice_$(corner).lib) \
+    build/snoop_slice/layout/final.v build/snoop_top/layout/final.spef
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@cases=""; for mode in func shift; do for corner in slow fast; do \
+	  for side in view flat; do \
+	    VIEW_SIDE=$$side VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(VIEW_CHECK_DIR)/$${side}_$${mode}_$$corner.txt \
+	      $(LAYOUT) scripts/slice_view_slack.tcl > $(VIEW_CHECK_DIR)/$${side}_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(VIEW_CHECK_DIR)/$${side}_$${mode}_$$corner.log; echo "VIEW CHECK FAIL: $$side $$mode $$corner"; exit 1; }; \
+	  done; \
+	  cases="$$cases $$mode/$$corner $(VIEW_CHECK_DIR)/view_$${mode}_$$corner.txt $(VIEW_CHECK_DIR)/flat_$${mode}_$$corner.txt"; \
+	done; done; \
+	python3 scripts/compare_slice_views.py $$cases | tee $(VIEW_CHECK_DIR)/report.txt
 
 # Floorplan, bands, layers and chains of both routed levels
 .PHONY: check-routed

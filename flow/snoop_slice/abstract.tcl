@@ -13,11 +13,13 @@ read_block_libraries $corner
 read_db $layout_dir/$stage.odb
 set_platform_rc
 
-# Views of a routed slice take extracted wires and its own tree
+# Views of a routed slice take the final stage's extracted wires and its
+# own tree. Extraction on the saved final database annotates no wire, and
+# views written that way read the tree 28 ps early at FF, so hold into the
+# slice read too well at the top (run 046).
 if {$stage eq "final"} {
   set ::clock_tree_built 1
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_spef $layout_dir/final.spef
 } else {
   estimate_parasitics -placement
 }

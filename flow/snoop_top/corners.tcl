@@ -22,12 +22,13 @@ proc load_stage_corners {stage {sdc_file ""}} {
 
 # Hold guard at the slices
 #
-# The slice's Liberty view times every input against one clock arrival
-# inside the slice, while its input registers sit on leaves up to 31 ps
-# later at FF. The top read 9.8 ps of hold into slice 3 where flat timing
-# of both routed levels read -6.4 ps (run 044). Hold repair therefore
-# meets a larger uncertainty at the slices' clock pins. It is never in
-# force for the reports or the written constraints.
+# The slice's views now carry each port register's own clock arrival, and
+# every input check reads hold as flat timing does. Paths that cross slice
+# feedthroughs still read up to 10.7 ps better through the views than flat,
+# because a view lumps the wire inside the slice onto its pin (run 046).
+# Hold repair therefore meets that much more uncertainty at the slices'
+# clock pins. It is never in force for the reports or the written
+# constraints.
 proc guard_slice_hold {} {
   set_clock_uncertainty -hold $::slice_hold_uncertainty [get_pins u_slice*/clk]
 }
