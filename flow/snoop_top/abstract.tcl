@@ -21,6 +21,17 @@ read_sdc $block_sdc
 
 write_timing_model -library_name ${block}_$corner $layout_dir/${block}_$corner.lib
 
+# The band's routing obstruction steers the top's own router only. The LEF
+# leaves the band open, because the chip's fabric routes across it.
 if {$corner eq "slow"} {
+  set db_block [ord::get_db_block]
+  set die [$db_block getDieArea]
+  foreach obstruction [$db_block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"
+        && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $layout_dir/$block.lef
 }
