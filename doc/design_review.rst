@@ -9,25 +9,37 @@ Snoop-invalidate responder: design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by working concrete
-cases through it and recomputing its budgets. The review showed nine faults
-(R1 to R9). Three further cases (C1 to C3) were raised against the plan
-afterwards and are fixed in the specification. No requirement was eased to
-close any of them. A row is covered once its test or run has passed on the
-current design, and planned until then.
+The plan was reviewed before design work by working concrete cases through
+it and recomputing its budgets. The review showed nine faults (R1 to R9).
+Three further cases (C1 to C3) were raised against the plan afterwards and
+are fixed in the specification. No requirement was eased to close any of
+them.
 
-The table gives each failing case with its severity, its fix and the test or
-run that covers it.
+A row is covered when the test that it names exercises the failing case and
+passed in the run given. It is open when no test does, and the status then
+gives the reason. The runs named are the following:
+
+* Run 045, the last whole sign-off run of both levels, on commit
+  ``2720057``. It ran every testbench run (``+test=NAME``) on the RTL and
+  on the synthesized and routed netlists of both levels, and the project's
+  checks of the routed layouts.
+* ``make model`` on commit ``0364148``, which ran both protocol models and
+  their negative controls with the results of
+  *Snoop-invalidate responder: protocol models*, section 4. The models are
+  unchanged since.
+
+The table gives each failing case with its severity, its fix, the test that
+covers it and its status.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 9 30 18 8
+   :widths: 5 26 8 26 20 15
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Test or run
+     - Test
      - Status
    * - R1
      - A translation update to the entry that a TKILL hits arrives just after
@@ -40,8 +52,10 @@ run that covers it.
        write-back, which takes the write port first (interface
        specification, sections 6.2 and 6.3). The first fix, which dropped
        the write-back, failed in case C1.
-     - ``test=collide``, ``model/pipeline.m``
-     - planned
+     - ``+test=collide``, an update that replaces the entry the kill hits at
+       every edge from 3 before to 15 after acceptance, followed by pushes
+       of the pages involved. Pipeline model, cover point (a).
+     - covered, run 045 and ``make model``
    * - R2
      - The update that gave a TKILL its hit still waits for the write port
        when the write-back clears the entry. It is written afterwards, and
@@ -49,8 +63,11 @@ run that covers it.
      - serious
      - The write-back retires every older pending update to its set and way
        and returns their credits (interface specification, section 6.3).
-     - ``test=collide`` with the write port kept busy, ``model/pipeline.m``
-     - planned
+     - ``+test=collide``, a kill that hits through a pending update while
+       eight earlier write-backs hold the way-0 port, with the update at
+       every edge from 10 before to 4 after that kill. The testbench waits
+       for all 32 credits between cases. Messages model, fault 1.
+     - covered, run 045 and ``make model``
    * - R3
      - One youngest-match rule over all pending updates lets a younger line
        update in the same page hide a pending translation update, and an
@@ -60,9 +77,11 @@ run that covers it.
      - Each way takes its own youngest pending update, or the previous
        write, and the command is compared with both merged words. Line
        updates take no part (interface specification, section 6.2).
-     - ``test=collide`` with updates pending to both ways and to a line of
-       the page, ``model/pipeline.m``
-     - planned
+     - ``+test=collide``, updates to both ways and to a line of the page on
+       three consecutive edges, the first at every edge from 5 before to 1
+       after the kill, with and without write-backs on both ways ahead of
+       it. Pipeline model.
+     - covered, run 045 and ``make model``
    * - R4
      - Probes to one line each wait for the write-back before them, so the
        slice reads every five cycles and 1000 such commands take about 5000
@@ -71,8 +90,14 @@ run that covers it.
      - Reads and write-backs alternate on the macro port, and a probe takes
        the written word of an older probe to its set. Line writes still wait
        (interface specification, section 7).
-     - ``test=shared`` with a one-line stream, ``shared_cycles_per_kcmd``
-     - planned
+     - ``+test=shared``, whose second half is a stream to one line and then
+       to the eight lines of its set (``shared_line_cycles_per_kcmd``).
+       ``+test=collide`` checks the forwarded words with probes to one line
+       set at every spacing from 1 to 6. Pipeline model, cover point (b).
+     - covered, run 045 and ``make model``, with 2000 cycles for 1000
+       commands. Only 16 of the 501 timed commands write back, so the
+       forwarding of a write-back in every probe is checked for its
+       results, not its rate.
    * - R5
      - With a toggle handshake, a reset of one domain alone leaves the two
        sides out of step. After a link reset the last write is repeated, and
@@ -82,9 +107,12 @@ run that covers it.
        The AHB side starts only on a zero acknowledge and ends a transfer
        with ERROR while the link domain is busy
        (*Snoop-invalidate responder: specification*, section 6.2).
-     - ``test=link_reset`` and ``test=ahb_reset`` after an odd number of
-       transfers, with an access in the first cycle after release
-     - planned
+     - ``+test=link_reset`` and ``+test=ahb_reset``. At seed 1, two of the
+       four link resets in mid-traffic and five of the six AHB resets fall
+       after an odd number of transfers. An AHB transfer starts in the first
+       ``hclk`` cycle after each release, and the registers are read back
+       afterwards.
+     - covered, run 045
    * - R6
      - The link reset falls while ``cmd_valid`` is high, and the registered
        ``cmd_ready`` still reads 1 at the next edge. The command is taken as
@@ -93,9 +121,13 @@ run that covers it.
      - The reset synchronizer's output, asserted without waiting for an
        edge, forces ``cmd_ready``, ``ack_valid`` and ``upd_credit`` low
        (interface specification, section 9).
-     - ``test=link_reset``, checked at every edge with ``rst_n`` low,
-       four-state reset simulation
-     - planned
+     - ``+test=link_reset``, which fails on any handshake at a ``clk`` edge
+       with ``rst_n`` low. At seed 1, two of its four resets fall while
+       ``cmd_ready`` is high and a command is presented at the next edge.
+       The same run asserts both resets in shift mode between edges and
+       checks the outputs at once. The four-state reset test
+       (``make xprop``) shows only that the outputs are known after reset.
+     - covered, run 045
    * - R7
      - The fabric's M6 band covered only the slices and channels, and the
        top region's 89.6 um macro column pushed top nets onto M6 at band
@@ -103,20 +135,32 @@ run that covers it.
      - serious
      - The band runs over the whole die. The west pins lie outside it, and
        top nets pass the macro column on M4, or on M6 outside the band
-       (*Snoop-invalidate responder: floorplan*).
-     - floorplan check on both routed levels
-     - planned
+       (*Snoop-invalidate responder: floorplan*, section 7).
+     - Floorplan check of both routed layouts (``make check-routed``):
+       ``band_m6_free`` over the whole die and ``pins_outside_bands``.
+     - covered for both layouts, run 045 (0 M6 shapes in the band). Open
+       for the top's LEF view, which carries the band's routing blockage as
+       an M6 obstruction across the whole band
+       (*Snoop-invalidate responder: integration notes*, section 8).
    * - R8
      - Budgets taken from slice 3's context see tie constants on the
        feedthrough lanes, so 336 of the 408 bus inputs get no arrival, and a
        slow feedthrough shows only in flat timing.
      - moderate
      - Each lane takes its setup budget from the place where it carries live
-       data, and each feedthrough pair gets a port-to-port bound of about
-       85 ps at SS (*Snoop-invalidate responder: bus plan*, section 5).
-     - slice timing with per-lane budgets, flat timing per slice
-       (*Snoop-invalidate responder: bus plan*, section 6)
-     - planned
+       data, and each feedthrough pair is bounded to its share of the far
+       path, 150 ps from pin to pin
+       (*Snoop-invalidate responder: budgets*, sections 4 and 5). The
+       plan's 85 ps covered little more than a buffered feedthrough, which
+       takes 80 to 90 ps after global routing, so the share was widened to
+       leave room for the routed wires.
+     - Sign-off timing of the slice against its per-lane budgets and
+       feedthrough bounds, and flat timing of both routed levels per slice
+       and bus (``make flat-timing``)
+     - covered, run 045. The slice meets setup by 22.6 ps at SS, its worst
+       end being a response feedthrough, and every bus to and from every
+       slice has positive flat slack
+       (*Snoop-invalidate responder: bus plan*, section 6).
    * - R9
      - A single column of four way macros puts two of them under the M6-free
        band. Feeding them on M5 drops about 6.4% against the slice share of
@@ -124,9 +168,11 @@ run that covers it.
      - serious
      - Each column is split into a north and a south pair with the gap under
        the band, and the M5 strap width is derived from the share
-       (*Snoop-invalidate responder: floorplan*).
-     - static IR drop of the slice at sign-off, at 2.0 mW per macro
-     - planned
+       (*Snoop-invalidate responder: floorplan*, section 8.2).
+     - Static IR drop of the slice in its sign-off, at the stated 2.0 mW per
+       way and the workload's activity
+     - covered, run 045, with 0.58 % on VDD and 0.60 % on VSS. An
+       estimate, because the ways' power is the stated one.
    * - C1
      - Under the first fix of R1, the older update that gave a TKILL its hit
        drains to the macro between the match and the write-back. It counts
@@ -137,8 +183,9 @@ run that covers it.
        write-back goes at the edge after the reconcile edge ahead of any
        update. Only updates ordered after the kill are written after it
        (interface specification, sections 6.2 and 6.3).
-     - ``test=collide``, ``model/pipeline.m``
-     - planned
+     - ``+test=collide``, the kill and update case of R1 at every offset.
+       Pipeline model, cover point (a) and fault 1.
+     - covered, run 045 and ``make model``
    * - C2
      - Slice reads at edges 6, 8 and 10 met an older probe's write-back at
        edge 10 on the same port. Moving the write-back to free the port broke
@@ -148,8 +195,10 @@ run that covers it.
        edge 11, and a probe forwards from the two probes read before it
        (interface specification, section 7, and
        *Snoop-invalidate responder: specification*, section 3).
-     - ``test=shared`` with a one-line stream, ``test=random``
-     - planned
+     - ``+test=collide``, three probes to one line two edges apart and two
+       kills four edges apart. ``+test=shared`` with its one-line stream.
+       Pipeline model, faults 2 and 3.
+     - covered, run 045 and ``make model``
    * - C3
      - A pending-table match one edge before the reconcile gave each command
        two ordering points, so a translation update and a line update in
@@ -158,6 +207,7 @@ run that covers it.
      - serious
      - One ordering point, the reconcile edge, for both copies (interface
        specification, section 6.2).
-     - ``test=collide`` with updates of both copies at every offset,
-       ``model/pipeline.m``, ``model/messages.m``
-     - planned
+     - ``+test=collide``, a translation and a line update of one page on
+       consecutive edges at every offset from 3 before to 15 after the
+       kill, and while the kill is held or stalled. Pipeline model, fault 4.
+     - covered, run 045 and ``make model``

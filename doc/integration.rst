@@ -9,200 +9,329 @@ Snoop-invalidate responder: integration notes
 1 Design
 ========
 
-The responder answers the host's translation-kill (TKILL) and castout-push
-(CPUSH) commands for one OpenCAPI device cache. It is delivered as one hard
-block, ``snoop_top``, which contains four placed copies of the hardened
-partition ``snoop_slice``. The chip carries two instances, one for each x8
-link. The instances share no signal, clock or reset, and each is placed with
-its west edge against the transaction layer of its link.
+The responder answers the host's translation-kill and castout-push commands
+for one OpenCAPI device cache. It is delivered as one hard block,
+``snoop_top``, which contains four placed copies of the hardened partition
+``snoop_slice`` in a row east of the top logic. The chip carries two
+instances, one for each x8 link. The instances share no signal, clock or
+reset, and each is placed with its west edge against the transaction layer
+of its link.
 
 The ports, formats, registers and ordering rules are given in
-*Snoop-invalidate responder: interface*.
+*Snoop-invalidate responder: interface*. Figures in these notes come from
+run 045, the last whole sign-off run of both levels (commit ``2720057``),
+unless another run is named. Figures that rest on the macros' typical-only
+timing views, their stated power or their empty GDS are marked as
+estimates.
 
 2 Outline and pins
 ==================
 
-The first-cut outline is about 450 um wide and 118 um tall. The LEF view
-gives the final size and every pin position. The pins are grouped by edge as
-listed below.
+The block is a rectangle with its origin at the lower left corner. Its
+outline in run 045 is given below.
 
-======= ========================================================================== ======
-Edge    Ports                                                                      Pins
-======= ========================================================================== ======
-west    ``clk``, ``rst_n``, ``cmd_valid``, ``cmd_ready``, ``cmd_data[95:0]``,      134
-        ``ack_valid``, ``ack_ready``, ``ack_data[31:0]``
-north   ``upd_valid``, ``upd_data[79:0]``, ``upd_credit``, ``hclk``, ``hresetn``,  174
-        the ``ahb_`` ports, ``test_mode``, ``scan_en``, ``scan_in[4:0]``
-east    ``scan_out[4:0]``                                                          5
-south   none                                                                       0
-======= ========================================================================== ======
+=================== ======================= ======================================
+Item                Value                   Note
+=================== ======================= ======================================
+die                 414.720 x 96.120 um     39,863 um2, one slice tall
+signal layers       M1 to M7                the slices M1 to M6
+supply layers       M8 and M9               supply pins on M9
+=================== ======================= ======================================
 
-The north pins lie over the top region at the west end of the block. The west
-pins lie outside the fabric's M6 band of section 3.
+The signal pins are grouped by edge as listed below, from the LEF written
+from the routed top of run 045. No pin lies in the reserved M6 band of section 8.
 
-3 Routing over the block
-========================
+======= ======= ======================================================= =================== ======
+Edge    Layer   Ports                                                   Range (um)          Pins
+======= ======= ======================================================= =================== ======
+west    M4      ``clk``, ``rst_n``                                      y 3.2 to 3.5        2
+west    M4      ``ack_valid``, ``ack_ready``, ``ack_data[31:0]``        y 5.1 to 25.4       34
+west    M4      ``cmd_valid``, ``cmd_ready``, ``cmd_data[95:0]``        y 64.6 to 83.5      98
+north   M5      ``upd_valid``, ``upd_data[79:0]``, ``upd_credit``       x 2.0 to 45.7       82
+north   M5      ``hclk``, ``hresetn``, the ``ahb_`` ports,              x 45.8 to 89.5      92
+                ``test_mode``, ``scan_en``, ``scan_in[4:0]``
+east    M4      ``scan_out[4:0]``                                       y 80.6 to 81.0      5
+south   none                                                                                0
+======= ======= ======================================================= =================== ======
 
-The middle third of the block's height (y of about 39 to 79 um) is kept free
-of M6 over the whole width, from the west edge to the east edge. The fabric
-can use every M6 track in this band for its east-west routes. Every other
-layer over the block belongs to the block. Its signals use M1 to M7, and
-it draws an M8 and M9 power mesh. The top keeps a second M6 band at the south
-edge (y from 1 to 4 um) for its clock trunk, slice resets and test controls,
-which the chip cannot use.
+The north pins lie over the top region at the west end of the block, and
+the command and acknowledgment pins face the transaction layer.
 
-4 Power
-=======
+3 Supplies and bumps
+====================
 
-The block has one supply, VDD, and its ground, VSS. Its M8 and M9 mesh must
-be fed from bumps directly over the block on a pitch of 40 um or finer, which
-is the pitch assumed in the drop analysis. The static drop limit of 2.5% of
-the supply is shared between the levels as given below, counted from the
-bumps. Any drop ahead of the bumps belongs to the chip budget.
+The block has one supply, ``VDD``, and its ground, ``VSS``, with no power
+domains. Its supply pins are the M9 straps of its mesh, which run over the
+whole height. The supply and the mesh are listed below.
 
-============ ======== ===============================================================
-Level        Share    Path
-============ ======== ===============================================================
-top          1.75%    bumps, M9 and M8 mesh, M7 straps, top region and channel rails
-slice        0.75%    slice M6 straps down to the cell rails and macro pins
-============ ======== ===============================================================
+=================== ====================================== =======================================
+Item                Value                                  Note
+=================== ====================================== =======================================
+supply              0.70 V at TT (25 C)                    0.63 V at SS (100 C), 0.77 V at FF (0 C)
+M8 mesh             2.0 um straps, 6.2 um pitch each net   horizontal, whole die
+M9 mesh             2.0 um straps, 6.2 um pitch each net   vertical, whole die, supply pins
+=================== ====================================== =======================================
 
-The drop analysis takes the macro powers below. The power of the logic comes
-from the activity of the sustained workload and is not yet measured.
+The mesh must be fed from bumps directly over the block. The drop analysis
+of section 4 assumes the pattern below, and holds only for it or a denser
+one. Each pad is taken to contact the M9 straps of its net under it along
+its whole height.
 
-=============================== ======= ============== ============
-Macro                           Count   Each (mW)      Total (mW)
-=============================== ======= ============== ============
-single-port 128x64 (line tags)  32      2.0            64.0
-1R1W 64x64 (translation)        2       2.5            5.0
-1R1W 128x64 (reorder buffer)    1       2.5            2.5
-all macros                      35                     71.5
-=============================== ======= ============== ============
+=================== ======================================================================
+Item                Assumed pattern
+=================== ======================================================================
+pitch               40 um in both directions
+pad                 16 x 16 um
+array               3 rows by 10 columns, centred on the die
+centres             x = 27.36 + 40 i (i from 0 to 9), y = 8.06 + 40 j (j from 0 to 2)
+nets                VDD where i + j is even and VSS elsewhere, 15 bumps of each
+=================== ======================================================================
 
-5 Clocks and resets
-===================
+The block's power and the macro powers taken in the analysis are listed
+below. The macro powers are those of the specification and not
+characterized, so every figure in this table is an estimate.
 
-The chip must deliver the clocks below to their pins. The block builds its
-clock trees from the pins, and its Liberty views give the insertion delay.
+================================================ ============ =========================================
+Item                                             Value        Basis
+================================================ ============ =========================================
+block, sustained workload at TT                  169.7 mW     run 045, each slice at its own figure
+one slice, sustained workload at TT              35.7 mW      run 045
+single-port 128x64 macro (32 in the slices)      2.0 mW each  specification
+1R1W 64x64 and 128x64 macros (3 at the top)      2.5 mW each  specification
+================================================ ============ =========================================
 
-============ ============== ============== ===================================================
-Clock        Pin            Frequency      Requirement
-============ ============== ============== ===================================================
-link         ``clk``        805.66 MHz     lane rate of 25.78125 Gb/s divided by 32
-AHB          ``hclk``       500 MHz        asynchronous to ``clk``, no phase relation needed
-test         both pins      100 MHz        in shift mode only, the same clock on both pins
-============ ============== ============== ===================================================
+4 Static IR drop
+================
 
-Both resets are active low. Each can be asserted at any time, alone and in
-mid-traffic, and released at any time, because the block synchronizes the
-release. The chip must keep to the rules below:
+The static drop limit is counted from the bumps and shared between the
+levels, whose drops add. Any drop ahead of the bumps
+belongs to the chip. The top's share covers the bumps, the M9 and M8 mesh,
+the M7 straps and the top region and channels. The slice's share covers its
+M6 straps down to the cell rails and way macro pins.
+
+The shares and the drops measured in run 045 are listed below. They are
+estimates, because the macro powers are the stated ones.
+
+=============== ======== ================== ================== ===========================
+Level           Share    VDD                VSS                Worst point
+=============== ======== ================== ================== ===========================
+top             1.75 %   1.746 % (12.2 mV)  1.540 % (10.8 mV)  slice 3, where its supply
+                                                               enters the top grid
+slice           0.75 %   0.576 % (4.03 mV)  0.595 % (4.17 mV)  way macros 1 and 2
+both levels     2.50 %   2.32 %             2.14 %             sum of the two rows above
+=============== ======== ================== ================== ===========================
+
+The top's margin on VDD is 0.03 mV. A change to the bump pattern, the pad
+size or the slices' power therefore needs the drop check again. The two
+levels were analysed separately and their drops added, and the grid was not
+solved as one.
+
+5 Clocks
+========
+
+The chip must deliver the clocks below to their pins. The block was signed
+off with the uncertainty given, and the chip's clock jitter must fit within
+it.
+
+============ ============ ============ ========== ============ ============ ===========================
+Clock        Pin          Frequency    Period     Setup        Hold         Relation
+                                                  uncertainty  uncertainty
+============ ============ ============ ========== ============ ============ ===========================
+link         ``clk``      805.66 MHz   1241.2 ps  37 ps        8 ps         lane rate of 25.78125 Gb/s
+                                                                            over 32
+AHB          ``hclk``     500 MHz      2000 ps    37 ps        8 ps         asynchronous to ``clk``
+test         both pins    100 MHz      10 ns      37 ps        8 ps         shift mode only, one clock
+                                                                            on both pins
+============ ============ ============ ========== ============ ============ ===========================
+
+The block builds its clock trees from the pins, and its Liberty views carry
+the insertion delay. The mean clock arrival at the top's registers in run
+045 is listed below. The port budgets of section 9 count from it.
+
+============ ============ ============ ============
+Clock        SS           TT           FF
+============ ============ ============ ============
+``clk``      245.4 ps     174.7 ps     135.7 ps
+``hclk``     64.6 ps      46.7 ps      36.5 ps
+============ ============ ============ ============
+
+6 Resets
+========
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer, so it can be asserted and released at any
+time, alone and in mid-traffic. Inside the block each is bounded to one
+period of its clock and has no hold check. The chip must keep to the rules
+below:
 
 * Hold ``rst_n`` low for at least eight ``clk`` cycles and ``hresetn`` low
   for at least eight ``hclk`` cycles, with the clock running, because the
-  flops are reset synchronously.
-* After ``rst_n`` is released, wait for ``cmd_ready`` before sending
-  commands. The block first sweeps both tag copies (128 cycles in each
-  slice) and collects the slice queue credits, which takes about 150 cycles.
+  other flops are reset synchronously.
+* After ``rst_n`` is released, wait for ``cmd_ready``. The block first
+  sweeps both tag copies (128 cycles in each slice) and then collects 24
+  probe-queue credits from each slice, one a cycle, so ``cmd_ready`` rises
+  no sooner than 152 cycles after the release.
 * Clear the cache controller's update credit count whenever ``rst_n`` is
-  asserted, because the block returns a full set of credits after each link
-  reset.
-* Hold both resets high in shift mode, where the reset synchronizers are
+  asserted. The block returns all 32 credits on ``upd_credit`` in 32
+  consecutive cycles after ``cmd_ready`` rises.
+* Expect ``ahb_hreadyout`` and ``ahb_hresp`` low from the assertion of
+  ``hresetn`` until the second ``hclk`` edge after its release. A transfer
+  placed in that window waits in its address phase.
+* Hold both resets high in shift mode, where the synchronizers are
   bypassed.
 
-6 Command and acknowledgment ports
-==================================
+While the link domain is in reset or initializing, an AHB transfer ends
+with ERROR. Updates sent during that time are ignored and set no flag.
 
-The command and acknowledgment ports face the transaction layer on the west
-edge. Their figures are listed below.
-
-================================================ =====================================
-Item                                             Value
-================================================ =====================================
-commands in different translation sets           one per cycle
-consecutive commands in one translation set      one per two cycles
-idle latency to the acknowledgment transfer      14 or 15 cycles, by the slice's slot
-                                                 phase
-latency bound without contention                 18 cycles
-commands outstanding                             128
-outside delay of ``cmd_`` and ``ack_`` ports     560 ps of the 1241 ps period
-================================================ =====================================
-
-``cmd_ready`` and ``ack_valid`` are register outputs. ``cmd_ready`` is low
-during reset and initialization and while 128 commands are outstanding.
-Acknowledgments leave in command order, and ``ack_valid`` and ``ack_data``
-hold while ``ack_ready`` is low. A command held back by ``ack_ready`` or by
-the commands ahead of it can exceed the latency bound.
-
-7 Update port
-=============
-
-The cache controller writes both tag copies through the 80-bit valid-only
-update port on the north edge, with 620 ps of the period outside the block.
-The port has no back-pressure and works by credits, as follows:
-
-* The block has 32 credits. The controller holds none after a link reset.
-* Once initialization has finished, the block returns all 32 on
-  ``upd_credit`` in 32 consecutive cycles. Later it returns one pulse for
-  each pending entry freed, at most one a cycle.
-* Each update spends one credit. An update sent without a credit is dropped
-  and sets ``ERR_STATUS.update_dropped``.
-* Updates sent during reset or initialization are ignored and set no flag.
-
-Where an update meets a command on the same entry, the order seen is given
-in section 6.2 of the interface specification.
-
-8 AHB-Lite port
-===============
-
-The AHB-Lite slave on the north edge takes single 32-bit transfers with a
-12-bit address and has 1.0 ns of the 2 ns ``hclk`` period outside the block
-in both directions. ``HSIZE``, ``HBURST``, ``HPROT`` and ``HMASTLOCK`` are not
-connected. Each transfer crosses into the link domain and back, so it takes
-wait states (``ahb_hreadyout`` low) whose number depends on the phase of the
-two clocks. A transfer ends with ERROR while the link domain is in reset or
-initializing.
-
-9 Test
+7 Test
 ======
 
 In shift mode the chip drives ``test_mode`` and ``scan_en`` to 1 and the
-100 MHz test clock on both clock pins. Five chains run from ``scan_in[4:0]``
-on the north edge to ``scan_out[4:0]`` on the east edge. Chains 0 to 3 carry
-the link domain and chain 4 the AHB domain. The scan report of each level
-gives the chain lengths and the places where a chain inverts. In function
-mode ``test_mode`` and ``scan_en`` must be 0.
+100 MHz test clock on both clock pins. In function mode both test inputs
+must be 0. The chains of run 045 are listed below. Each segment passes
+its data unchanged, so no chain inverts.
+
+======= ================== ================== ======= ======== ===================================
+Chain   In                 Out                Domain  Length   Segments
+======= ================== ================== ======= ======== ===================================
+0 to 3  ``scan_in[3:0]``   ``scan_out[3:0]``  clk     4550     1422 top flops, then 782 in each
+                                                               slice, a lockup latch after each
+                                                               of the five segments
+4       ``scan_in[4]``     ``scan_out[4]``    hclk    79       AHB flops and a lockup latch, then
+                                                               through the slices without flops
+======= ================== ================== ======= ======== ===================================
+
+In shift mode every port takes 2.0 ns of the 10 ns period outside the
+block. The chains were flushed in a simulation of the routed netlists of
+both levels without cell delays, with one seed (run 045). No test patterns
+are delivered.
+
+8 Routing over the block
+========================
+
+The fabric's band over the middle third of the block's height (y from
+32.040 to 64.080 um, 500 M6 tracks at 0.064 um) is kept free of M6 at both
+levels, over the whole width. The block itself keeps M6 out of y 32.000 to
+64.120 um, the band rounded out to whole tracks. The fabric can use every M6
+track in the band for its east-west routes. Every other layer over the block
+belongs to the block. The floorplan check of both routed levels found no M6
+shape in the band (run 045).
+
+The LEF view as written from the routed top carries the band's routing
+blockage as an M6 obstruction across the whole band. Until the view is
+written without it, the chip must remove that obstruction before it routes
+the fabric over the block.
+
+The block also keeps an M6 band of its own along the south edge (y from 1.0
+to 4.0 um) for the link clock trunk, the slice resets, ``scan_en`` and
+``test_mode``, and five channels between and beside the slices. Both belong
+to the block, and the chip can use neither, apart from the reserved band
+where it crosses the channels. The channels are listed below.
+
+=========== ============ ======== =========================================================
+Channel     x from (um)  Width    Contents
+=========== ============ ======== =========================================================
+0           91.584       5.184    clock repeater, reset station, scan enable buffer
+1 to 3      171.072,     5.184    as channel 0, and ties of the unused command lane
+            250.560,
+            330.048
+4           409.536      5.184    ties of slice 3's unused response inputs
+=========== ============ ======== =========================================================
+
+9 Port budgets and timing
+=========================
+
+The budgets of the function ports are the specification's, and the test
+ports take a quarter of their period. Each budget gives the time outside
+the block, counted from the mean clock arrival at the block's registers
+(section 5), and every input is driven by ``BUFx2_ASAP7_75t_R`` in the
+analysis. The budgets hold in function mode and are listed below.
+
+=================================== ======== ========== ========== =========
+Ports                               Clock    Max (ps)   Min (ps)   Load (fF)
+=================================== ======== ========== ========== =========
+``cmd_*`` and ``ack_*``             clk      560        0          4
+``upd_*``                           clk      620        0          8
+``ahb_*``                           hclk     1000       0          8
+``scan_en``, ``test_mode``          clk      310        0
+``scan_in[3:0]``                    clk      310        0
+``scan_out[3:0]``                   clk      310        0          8
+``scan_in[4]``, ``scan_out[4]``     hclk     500        0          8
+=================================== ======== ========== ========== =========
+
+Setup to ``scan_out[3:0]`` is false in function mode, because those outputs
+carry only what slice 3's lockup latches pass on the falling edge. Setup is
+signed off at SS and hold at SS and FF, with 5 % on-chip variation. Paths through the macros take 10 % instead and are
+estimates, because the macros have typical views only. The slices' own port
+budgets are internal to the block and are given in
+*Snoop-invalidate responder: budgets*.
+
+The worst slacks of run 045 are listed below.
+
+=========================================== ============ ===========================================
+Check                                       Slack        Worst end
+=========================================== ============ ===========================================
+setup at SS, any path                       +100.9 ps    ``upd_data[0]`` into the pending table
+output setup at SS                          +181.3 ps    ``ack_valid``
+input hold at SS                            +30.9 ps     ``ahb_hwdata[24]``
+output hold at FF                           +52.3 ps     ``ack_data[30]``
+hold at FF, any path                        +5.4 ps      between two pending-table flops
+flat setup at SS, both levels               +93.9 ps     between registers of top and slices
+flat hold at FF, both levels                +6.7 ps      between registers of top and slices
+=========================================== ============ ===========================================
 
 10 Hand-off views
 =================
 
-``make views`` builds the hand-off views of both levels from the routed
-databases and writes them to ``build/views/snoop_top/`` and
-``build/views/snoop_slice/``. The chip needs the top's views. The slice's
-views are delivered for flat analysis. Each level gets the files below.
+10.1 Delivered views
+--------------------
+
+``make views`` writes the views of both levels to ``build/views/snoop_top/``
+and ``build/views/snoop_slice/``. The chip needs the top's views, and the
+slice's views are delivered for flat analysis. Each level gets the files
+below, in which ``LEVEL`` stands for the level's name.
 
 =============== ============================= ===============================================
-View            File                          Content
+View            File                          Made from, corner
 =============== ============================= ===============================================
-GDS             ``LEVEL.gds``                 layout, with the slices merged into the top
-LEF             ``LEVEL.lef``                 outline, pins, obstructions, M6 band left open
-                                              in the slice's
-Liberty         ``LEVEL_SS.lib``,             timing at the slow, typical and fast corners,
-                ``LEVEL_TT.lib``,             each written in a session of its own
-                ``LEVEL_FF.lib``
-netlist         ``LEVEL.v``                   routed netlist
-SPEF            ``LEVEL.spef``                extracted parasitics; the kit has one set of
-                                              extraction rules, so one file serves all corners
-SDC             ``LEVEL_func.sdc``,           constraints for each mode
-                ``LEVEL_shift.sdc``
+GDS             ``LEVEL.gds``                 the routed DEF merged with the kit's cell GDS,
+                                              and at the top with the slice's GDS, with the
+                                              way and register file macros as empty cells
+LEF             ``LEVEL.lef``                 abstract of the routed database, written in
+                                              the SS session
+Liberty         ``LEVEL_SS.lib``,             timing model of the routed database with its
+                ``LEVEL_TT.lib``,             SPEF and the function-mode constraints, one
+                ``LEVEL_FF.lib``              session a corner, without port drivers
+netlist         ``LEVEL.v``                   routed netlist with scan, the top holding the
+                                              slices as instances
+SPEF            ``LEVEL.spef``                extracted from the routed database, one file
+                                              for every corner
+SDC, standalone ``LEVEL_func.sdc``,           the values that the timer resolved for each
+                ``LEVEL_shift.sdc``           mode on the routed layout at SS, read back
+                                              beside the project's constraints
+SDC, project    ``constraints/`` in the       the constraints of each mode as the flow and
+                repository                    sign-off read them, with the sign-off
+                                              command's SDC helper
+routed database ``LEVEL.odb``                 the layout tool's database of the final stage
+manifest        ``build/views/MANIFEST``      every delivered file with its size and SHA-256
+                                              checksum
 =============== ============================= ===============================================
 
-The constraints source the sign-off command's SDC helper, which must be
-present where they are read. The Liberty views time every input against a
-single clock arrival inside the level, so they read hold into a level up to
-about 31 ps too well at FF. Hold at the chip must be judged with flat
-timing, or with that margin at the level's clock pin, as the top does for
-its slices (*Snoop-invalidate responder: bus plan*, section 6).
+The corners are those of section 3. The kit has one set of extraction rules, so one SPEF serves every
+corner. The top's Liberty views read the slice's view of the same corner.
+The slice's LEF leaves out its M6 band obstructions, cuts its pin shapes out
+of its obstructions and closes M1 to M3 and V1 to V4 whole, so that the top
+connects only at the pins. The Liberty views cover function mode only.
+Every arc in them that passes a macro is an estimate. The kit has no GDS for
+the way and register file macros, so the GDS needs their layouts from their
+supplier before chip DRC and LVS. The block's own DRC and LVS in run 045
+took the macros as black boxes.
 
-Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. The macros have
-typical timing views only and take 10% derates, so every figure in the
-Liberty views that rests on a macro path is an estimate.
+10.2 Hold in the slice's timing view
+------------------------------------
+
+The slice's Liberty view times every input against one clock arrival inside
+the slice, so at FF it reads hold into a slice up to about 31 ps better than
+flat timing does (run 044). The top allows for this at the slices' clock
+pins, and flat timing of both levels meets hold (section 9), but a slice
+timed by its view alone must take that margin.

@@ -71,7 +71,7 @@ Edge   Level   Stage
                compared, result registered (ordering point)
 3      top     translation write-back, reorder buffer entry written, command in
                its slice's launch register
-4      top     command station at the east edge of the top region
+4      top     command station at the top region's east edge, partly in channel 0
 5      slice   slice input register
 6      slice   probe queue bypassed when empty, eight ways read (read slot)
 7      slice   raw words registered
@@ -402,38 +402,52 @@ by location after a first global placement.
 The block is a strip one slice tall with the top region at the west end and
 the four slices abutting eastward, each with a top-owned channel to its west
 and one more east of slice 3. The layout itself is given in
-*Snoop-invalidate responder: floorplan*. The first-cut regions are listed
-below.
+*Snoop-invalidate responder: floorplan*. The regions are listed below as
+built.
 
-============== ================= ======================================================
-Region         Size (um)         Contents
-============== ================= ======================================================
-top region     about 61 x 118    command path, translation and reorder buffer macros,
-                                 pending table, AHB-Lite, launch registers, stations
-channel (x5)   5 x 118           clock repeater, reset station, scan enable buffer,
-                                 ties, straps joining the slice lanes
-slice (x4)     about 91 x 118    probe queue, eight way macros, correction, compare
-die            about 450 x 118
-============== ================= ======================================================
+============== ================== ======================================================
+Region         Size (um)          Contents
+============== ================== ======================================================
+top region      91.584 x 96.120   command path, translation and reorder buffer macros,
+                                  pending table, AHB-Lite, launch registers, stations
+channel (x5)     5.184 x 96.120   clock repeater, reset station, scan enable buffer,
+                                  ties, straps joining the slice lanes
+slice (x4)      74.304 x 96.120   probe queue, eight way macros, correction, compare
+die            414.720 x 96.120
+============== ================== ======================================================
 
-The slice size follows from 21,000 cells at 0.13 um2 (2730 um2) and eight
-16.72 x 21.6 um macros (2889 um2). At 52% utilization these need about
-10,800 um2, which at 1.3:1 gives 91 x 118 um. The top region takes the
-slice's height. Its three register files stand about 8 um from the west
-edge with the pins facing east, outside the middle-third band: the reorder
-buffer in the south third and the two translation ways side by side in the
-north third.
+The slice pitch is 79.488 um, one slice and one channel, and the top region
+ends at x = 91.584 um. The bus stations are placed on both sides of that
+edge, partly in channel 0.
+
+The first cut sized the slice from 21,000 cells at 0.13 um2 (2730 um2) and
+eight 16.72 x 21.6 um macros (2889 um2). At 52% utilization these need about
+10,800 um2, which at 1.3:1 gives about 91 x 118 um. The slice synthesized to
+about 9,300 cells, so its outline is set by the macros instead. Two pairs of
+ways in a column with their margins need at least 94.87 um of height, and
+52% utilization of its cells sets the width. On the grid of 1.728 um and the
+0.27 um rows this gives 74.304 x 96.120 um, a ratio of 1.294. The top region
+takes the slice's height, and its width follows from the register-file
+column and the top's own cells at 55%. Each channel is three grid steps
+wide. These sizes are derived in *Snoop-invalidate responder: floorplan*,
+sections 2 and 5.
+
+The top region's three register files stand 7.992 um from the west edge
+with their pins facing east. The reorder buffer is placed in the south
+third, where its head reaches 3.7 um into the fabric's band, and the two
+translation ways stand side by side in the north third.
 
 Two M6 bands run east-west. The fabric's band is the middle third of the
-height (y of about 39 to 79 um) over the whole die, and neither level draws M6
+height over the whole die, y 32.04 to 64.08 um in the slice, which the top
+widens to whole M6 tracks (y 32.000 to 64.120 um). Neither level draws M6
 there. The top's own band (y from 1 to 4 um) carries the clock trunk, the
 slice resets, ``scan_en`` and ``test_mode``. In each slice the way macros
 stand in a west column (MY) and an east column (R0) with their pins facing
 the centre, and each column is split into a north and a south pair with the
 gap under the fabric's band. The slice routes M1 to M6, the top M1 to M7, and
 M8 and M9 carry the power mesh. The static drop limit of 2.5% is shared as
-1.75% for the top and 0.75% for the slice. The buses are planned in
-*Snoop-invalidate responder: bus plan*.
+1.75% for the top and 0.75% for the slice. The buses, with their routed
+lengths and delays, are given in *Snoop-invalidate responder: bus plan*.
 
 8 Verification
 ==============
