@@ -30,6 +30,15 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 
+# A slice view lumps the wire behind each of its pins onto the pin, so the
+# top's driver reads it slower than flat timing does. Its arcs take twice
+# the early derate, which keeps hold through the feedthroughs no better by
+# the views than flat. Flat timing reads the slices as netlists.
+set slice_cells [get_lib_cells -quiet */snoop_slice]
+if {[llength $slice_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $slice_cells
+}
+
 # =============================================================================
 # Test inputs
 # =============================================================================

@@ -42,10 +42,10 @@ if {$side eq "view"} {
 } else {
   error "VIEW_SIDE is view or flat, not $side"
 }
-read_verilog build/snoop_top/layout/final.v
+read_verilog $layout_dir/final.v
 link_design snoop_top
 
-read_spef build/snoop_top/layout/final.spef
+read_spef $layout_dir/final.spef
 if {$side eq "flat"} {
   foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     read_spef -path $slice $slice_dir/final.spef
@@ -57,6 +57,18 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$way_macro]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$way_macro]
+
+# Port budgets count from the mean clock arrival, which the slices' registers
+# move in flat timing, so paths from and to the top's ports are left out on
+# both sides
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk hclk}} {
+    lappend data_inputs $port
+  }
+}
+set_false_path -from $data_inputs
+set_false_path -to [all_outputs]
 
 # ============================================================================
 # Slack at the slice inputs

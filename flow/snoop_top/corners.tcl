@@ -22,13 +22,12 @@ proc load_stage_corners {stage {sdc_file ""}} {
 
 # Hold guard at the slices
 #
-# The slice's views now carry each port register's own clock arrival, and
-# every input check reads hold as flat timing does. Paths that cross slice
-# feedthroughs still read up to 10.7 ps better through the views than flat,
-# because a view lumps the wire inside the slice onto its pin (run 046).
-# Hold repair therefore meets that much more uncertainty at the slices'
-# clock pins. It is never in force for the reports or the written
-# constraints.
+# The slice's views carry each port register's own clock arrival, and the
+# top's constraints give their arcs twice the early derate for the wire that
+# a view lumps onto each pin. Hold into a slice then reads up to 6.3 ps
+# better through the views than flat (run 046), so hold repair meets that
+# much more than the 8 ps uncertainty at the slices' clock pins. It is never
+# in force for the reports or the written constraints.
 proc guard_slice_hold {} {
   set_clock_uncertainty -hold $::slice_hold_uncertainty [get_pins u_slice*/clk]
 }

@@ -127,7 +127,7 @@ set clock_cluster_size 20
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 set hold_margin        10
 set shift_hold_margin  20
-set slice_hold_uncertainty 19
+set slice_hold_uncertainty 15
 
 # ----------------------------------------------------------------------------
 # Pictures
