@@ -73,7 +73,8 @@ $(eval $(call layout_stages,snoop_top,$(SLICE_VIEWS) $(TOP_SCRIPTS) flow/snoop_t
 # SLICE_VIEW_STAGE=2_place gives views of the placed slice.
 SLICE_VIEW_STAGE  ?= final
 SLICE_VIEW_INPUTS := $(snoop_slice_SETUP) flow/snoop_slice/abstract.tcl \
-  build/snoop_slice/layout/$(SLICE_VIEW_STAGE).odb
+  build/snoop_slice/layout/$(SLICE_VIEW_STAGE).odb \
+  $(if $(filter final,$(SLICE_VIEW_STAGE)),build/snoop_slice/layout/final.spef)
 
 # The slow session also writes the LEF. Its obstructions then lose the pin
 # shapes, because the slice's own wires on a pin would block the top, and
@@ -114,8 +115,14 @@ $(SLICE_LAYOUT)/5_route.odb: $(call stamps,$(snoop_slice_SETUP) flow/snoop_slice
     $(SLICE_LAYOUT)/4_groute.odb)
 	$(call run_layout,snoop_slice,route,5_route)
 
-$(SLICE_LAYOUT)/final.odb $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.v &: \
-    $(call stamps,$(snoop_slice_SETUP) flow/snoop_slice/final.tcl $(SLICE_LAYOUT)/5_route.odb)
+# The ECO stage repairs what fails on extracted wires, and otherwise copies
+# the routed database as it is
+$(SLICE_LAYOUT)/6_eco.odb: $(call stamps,$(snoop_slice_SETUP) constraints/snoop_slice_shift.sdc \
+    flow/snoop_slice/eco.tcl $(SLICE_LAYOUT)/5_route.odb)
+	$(call run_layout,snoop_slice,eco,6_eco)
+
+$(SLICE_LAYOUT)/final.odb $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.v $(SLICE_LAYOUT)/final.spef &: \
+    $(call stamps,$(snoop_slice_SETUP) flow/snoop_slice/final.tcl $(SLICE_LAYOUT)/6_eco.odb)
 	$(call run_layout,snoop_slice,final,final)
 
 # The kit ships no GDS for the way macros, so they stay empty cells
@@ -129,21 +136,14 @@ $(SLICE_LAYOUT)/snoop_slice.gds: $(call stamps,$(SLICE_LAYOUT)/final.def flow/li
 	  --allow-empty 'fakeram7_*' --top snoop_slice --out $@ > $(SLICE_LAYOUT)/gds.log 2>&1 \
 	  || { tail -n 20 $(SLICE_LAYOUT)/gds.log; exit 1; }
 
-# Repair on the routed slice with the parasitics of the last sign-off run
-SLICE_ECO_PARASITICS ?= build/signoff/snoop_slice/parasitics
-$(SLICE_LAYOUT)/eco.odb $(SLICE_LAYOUT)/eco.def $(SLICE_LAYOUT)/eco.v &: \
-    $(call stamps,$(snoop_slice_SETUP) flow/snoop_slice/eco.tcl $(SLICE_LAYOUT)/final.odb \
-    $(SLICE_ECO_PARASITICS)/SS.spef $(SLICE_ECO_PARASITICS)/FF.spef)
-	$(call run_layout,snoop_slice,eco,eco,FLOW_ECO_PARASITICS=$(SLICE_ECO_PARASITICS))
-
 .PHONY: cts-snoop_slice groute-snoop_slice route-snoop_slice final-snoop_slice gds-snoop_slice \
         eco-snoop_slice ir-snoop_slice views-snoop_slice
 cts-snoop_slice: $(SLICE_LAYOUT)/3_cts.odb
 groute-snoop_slice: $(SLICE_LAYOUT)/4_groute.odb
 route-snoop_slice: $(SLICE_LAYOUT)/5_route.odb
+eco-snoop_slice: $(SLICE_LAYOUT)/6_eco.odb
 final-snoop_slice: $(SLICE_LAYOUT)/final.odb
 gds-snoop_slice: $(SLICE_LAYOUT)/snoop_slice.gds
-eco-snoop_slice: $(SLICE_LAYOUT)/eco.odb
 
 # Static drop of the placed slice at the stated way power
 ir-snoop_slice: $(SLICE_LAYOUT)/2_place.odb
@@ -173,8 +173,12 @@ $(TOP_LAYOUT)/3_shift.odb: $(call stamps,$(TOP_INPUTS) constraints/snoop_top_shi
 $(TOP_LAYOUT)/4_route.odb: $(call stamps,$(TOP_INPUTS) flow/snoop_top/route.tcl $(TOP_LAYOUT)/3_shift.odb)
 	$(call run_layout,snoop_top,route,4_route)
 
+$(TOP_LAYOUT)/5_eco.odb: $(call stamps,$(TOP_INPUTS) constraints/snoop_top_shift.sdc \
+    flow/snoop_top/eco.tcl $(TOP_LAYOUT)/4_route.odb)
+	$(call run_layout,snoop_top,eco,5_eco)
+
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef &: \
-    $(call stamps,$(TOP_INPUTS) flow/snoop_top/final.tcl $(TOP_LAYOUT)/4_route.odb)
+    $(call stamps,$(TOP_INPUTS) flow/snoop_top/final.tcl $(TOP_LAYOUT)/5_eco.odb)
 	$(call run_layout,snoop_top,final,final)
 
 # The register files have no GDS in the kit and stay empty cells, like a
@@ -192,9 +196,10 @@ $(TOP_LAYOUT)/snoop_top.gds: $(call stamps,$(TOP_LAYOUT)/final.def flow/lib/merg
 	  --allow-empty 'fakeregfile_*' 'fakeram7_*' --top snoop_top --out $@ > $(TOP_LAYOUT)/gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_LAYOUT)/gds.log; exit 1; }
 
-.PHONY: cts-snoop_top route-snoop_top final-snoop_top gds-snoop_top
+.PHONY: cts-snoop_top route-snoop_top eco-snoop_top final-snoop_top gds-snoop_top
 cts-snoop_top: $(TOP_LAYOUT)/3_cts.odb
 route-snoop_top: $(TOP_LAYOUT)/4_route.odb
+eco-snoop_top: $(TOP_LAYOUT)/5_eco.odb
 final-snoop_top: $(TOP_LAYOUT)/final.odb
 gds-snoop_top: $(TOP_LAYOUT)/snoop_top.gds
 

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 set ::clock_tree_built 1
-load_stage_corners 5_route
+load_stage_corners 6_eco
 
 # Fill cells carry rails only, one kind for each threshold so that the
 # implant stays continuous. Decap cells are left out, because their metal

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-load_stage_corners 4_route
+load_stage_corners 5_eco
 
 # The kit has one set of extraction rules, so one SPEF serves both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
