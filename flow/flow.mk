@@ -219,25 +219,70 @@ $(TOP_LAYOUT)/snoop_top_%.lib: $(call stamps,$(TOP_VIEW_INPUTS))
 
 VIEW_DIR     := build/views
 VIEW_CORNERS := slow:SS typical:TT fast:FF
+VIEW_MODES   := func shift
+SDC_DIR      := build/standalone_sdc
+mode_sdc      = constraints/$(1)$(if $(filter shift,$(2)),_shift).sdc
+
+# The project's constraints source the sign-off helper and count port
+# budgets from the tree's mean arrival. Each mode's delivered SDC holds the
+# values resolved on the routed layout at SS instead, and is read back
+# against the project's constraints before it is delivered. OpenROAD
+# resolves them from the routed DEF, as the sign-off does, because the
+# layout tool's timer picks another register near the mean arrival, which
+# moved the slice's port slacks by 1.6 ps.
+# $(call standalone_sdc,LEVEL,MODE,EXTRA_INPUTS)
+define standalone_sdc
+$(SDC_DIR)/$(1)_$(2).sdc: $$(call stamps,$$($(1)_SETUP) $$(call mode_sdc,$(1),$(2)) \
+    scripts/write_standalone_sdc.tcl build/$(1)/layout/final.def build/$(1)/layout/final.spef $(3))
+	@mkdir -p $(SDC_DIR)
+	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_FILE=$$@ $$(OPENROAD) -no_init -exit scripts/write_standalone_sdc.tcl \
+	  > $(SDC_DIR)/$(1)_$(2).log 2>&1 || { tail -n 20 $(SDC_DIR)/$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call standalone_sdc,snoop_slice,$(mode),)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call standalone_sdc,snoop_top,$(mode),$(TOP_SCRIPTS) $(SLICE_VIEWS))))
+
+STANDALONE_SDC := $(foreach level,snoop_slice snoop_top,\
+  $(foreach mode,$(VIEW_MODES),$(SDC_DIR)/$(level)_$(mode).sdc))
+
+# Each file is read back at SS beside the project's constraints, on the
+# routed netlist and its parasitics
+.PHONY: check-standalone-sdc
+check-standalone-sdc: $(STANDALONE_SDC) $(SLICE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@status=0; for sdc in $(STANDALONE_SDC); do \
+	  name=$$(basename $$sdc .sdc); \
+	  CHECK_LEVEL=$${name%_*} CHECK_MODE=$${name##*_} CHECK_SDC=$$sdc CHECK_OUT=$(SDC_DIR) \
+	    CHECK_TIMER='$(OPENROAD)' tclsh scripts/check_standalone_sdc.tcl \
+	    > $(SDC_DIR)/$${name}_check.log 2>&1 || status=1; \
+	  cat $(SDC_DIR)/$${name}_check.log; \
+	done; exit $$status
 
 # $(call handoff,LEVEL)
 define handoff
 	@mkdir -p $(VIEW_DIR)/$(1)
+	cp build/$(1)/layout/final.odb $(VIEW_DIR)/$(1)/$(1).odb
 	cp build/$(1)/layout/$(1).gds build/$(1)/layout/$(1).lef $(VIEW_DIR)/$(1)/
 	cp build/$(1)/layout/final.v $(VIEW_DIR)/$(1)/$(1).v
 	cp build/$(1)/layout/final.spef $(VIEW_DIR)/$(1)/$(1).spef
 	$(foreach corner,$(VIEW_CORNERS),cp build/$(1)/layout/$(1)_$(word 1,$(subst :, ,$(corner))).lib \
 	  $(VIEW_DIR)/$(1)/$(1)_$(word 2,$(subst :, ,$(corner))).lib;)
-	cp constraints/$(1).sdc $(VIEW_DIR)/$(1)/$(1)_func.sdc
-	cp constraints/$(1)_shift.sdc $(VIEW_DIR)/$(1)/$(1)_shift.sdc
+	$(foreach mode,$(VIEW_MODES),cp $(SDC_DIR)/$(1)_$(mode).sdc $(VIEW_DIR)/$(1)/$(1)_$(mode).sdc;)
 endef
 
+# The manifest is written last and lists every other file under the view
+# folder, with its size in bytes and its SHA-256 checksum
 .PHONY: views
-views: abstract-snoop_slice $(SLICE_LAYOUT)/snoop_slice.gds $(SLICE_LAYOUT)/final.v \
-    $(TOP_LAYOUT)/snoop_top.gds $(TOP_LAYOUT)/snoop_top.lef \
-    $(foreach corner,slow typical fast,$(TOP_LAYOUT)/snoop_top_$(corner).lib)
+views: abstract-snoop_slice $(SLICE_LAYOUT)/snoop_slice.gds $(SLICE_LAYOUT)/final.odb \
+    $(TOP_LAYOUT)/snoop_top.gds $(TOP_LAYOUT)/snoop_top.lef $(TOP_LAYOUT)/final.odb \
+    $(foreach corner,slow typical fast,$(TOP_LAYOUT)/snoop_top_$(corner).lib) check-standalone-sdc
+	@rm -f $(VIEW_DIR)/MANIFEST
 	$(call handoff,snoop_slice)
 	$(call handoff,snoop_top)
+	cd $(VIEW_DIR) && find . -type f ! -name 'MANIFEST*' -printf '%P\n' | LC_ALL=C sort \
+	  | while read -r path; do \
+	      echo "$$path $$(stat -c %s "$$path") $$(sha256sum < "$$path" | cut -d ' ' -f 1)"; \
+	    done > MANIFEST.new
+	mv $(VIEW_DIR)/MANIFEST.new $(VIEW_DIR)/MANIFEST
 	@ls -l $(VIEW_DIR)/*
 
 # ----------------------------------------------------------------------------
