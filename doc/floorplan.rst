@@ -425,7 +425,7 @@ M1    0.018    rows     horizontal     top region and channels
 M2    0.018    rows     horizontal     top region and channels
 M5    0.600    2.700    vertical       top region and channels
 M6    0.288    5.400    horizontal     top region and channels, outside both bands
-M7    0.544    3.612    vertical       whole die, joined to the slices' M6 pairs
+M7    1.088    3.612    vertical       whole die, joined to the slices' M6 pairs
 M8    2.000    6.200    horizontal     whole die
 M9    2.000    6.200    vertical       whole die, supply pins
 ===== ======== ======== ============== =========================================================
@@ -437,9 +437,13 @@ straps stay clear of its edges, where the top's M6 straps end and a via
 breaks into pieces that violate the cut spacing. Over each slice the top
 closes M6 except on the slice's own M6 straps, so the top's M6 straps end at
 the slice edges. The sign-off IR check takes each slice's own power into
-the top grid where the top's M7 straps cross the slice's M6 straps, and
-with 11 straps to a slice pitch every slice read about 18 mV. Doubling the
-straps brought this to 12.2 mV (run 045).
+the top grid on the line through the slice's centre, one point on each of
+the slice's M6 straps, and each point's current flows along the strap to
+the nearest V6 vias of the top's M7 straps. With 11 straps to a slice pitch
+every slice read about 18 mV, and doubling the straps brought this to
+12.2 mV (run 045). Straps of twice the width put twice the cuts on each
+crossing and reach 0.27 um closer to the centre line, and every slice then
+reads 8.1 mV on VDD and 9.2 mV on VSS (run 047).
 
 The default via arrays break the via spacing rules above M6, so the M6 to M7
 connections use a cut pitch of 0.078 and the M8 to M9 connections a cut
@@ -476,8 +480,9 @@ pins, where they reach the M6 straps over M5 alone, 14 to 19 um each way.
 Widening M5 or M6 moved that point by less than 1 mV in the project's own
 estimate, while moving way 0 out of the band halved it. With the register
 files out of the band and two M7 straps to each of the old ones, the check
-reads 1.746 % on VDD and 1.540 % on VSS, both at slice 3, and 7.4 mV at
-the worst register file (run 045). The margin on VDD is 0.03 mV.
+read 1.746 % on VDD and 1.540 % on VSS, both at slice 3 (run 045). With
+M7 straps of 1.088 it reads 1.15 % on VDD and 1.32 % on VSS, both at the
+slices, and 8.0 mV at the worst register file (run 047).
 
 9 Scan
 ======
