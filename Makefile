@@ -85,7 +85,7 @@ bench-$(1):
 	signoff run -j 4 signoff/$(1).toml --only lock,design,bench,coverage,mutants
 
 signoff-$(1): build/$(1)/layout/final.def build/$(1)/layout/$(1).gds build/$(1)/synth/$(1).v
-	signoff run -j 4 signoff/$(1).toml
+	signoff run -j 4 $$(SIGNOFF_FLAGS) signoff/$(1).toml
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call level_rules,$(block))))
@@ -161,7 +161,11 @@ early-snoop_top: build/snoop_top/synth/snoop_top.v $(SLICE_CORNER_VIEWS)
 # The slice passes a whole run before the top, which reads its views
 signoff-snoop_top: signoff-snoop_slice
 
-signoff: signoff-snoop_top $(OWN_CHECKS) views
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
+# release bars
+SIGNOFF_FLAGS ?=
+
+signoff: signoff-snoop_top $(OWN_CHECKS) views bus-plan
 
 # =============================================================================
 # Continuous integration
@@ -173,7 +177,7 @@ CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xpro
             place-snoop_slice check-placed-snoop_slice check-floorplan-snoop_slice \
             early-snoop_slice gds-snoop_slice equiv-snoop_slice abstract-snoop_slice \
             synth-snoop_top early-snoop_top gds-snoop_top \
-            check-routed flat-timing scan-shift slvt-share
+            check-routed flat-timing view-check scan-shift slvt-share bus-plan
 
 .PHONY: test ci
 test:
