@@ -158,8 +158,9 @@ SLICE_CORNER_VIEWS := $(foreach corner,slow typical fast,build/snoop_slice/layou
 early-snoop_top: build/snoop_top/synth/snoop_top.v $(SLICE_CORNER_VIEWS)
 	signoff run -j 4 signoff/snoop_top.toml --early $<
 
-# The slice passes a whole run before the top, which reads its views
-signoff-snoop_top: signoff-snoop_slice
+# The slice passes a whole run before the top, which reads its views at
+# every corner
+signoff-snoop_top: signoff-snoop_slice abstract-snoop_slice
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
 # release bars
