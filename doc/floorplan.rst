@@ -425,14 +425,14 @@ M1    0.018    rows     horizontal     top region and channels
 M2    0.018    rows     horizontal     top region and channels
 M5    0.600    2.700    vertical       top region and channels
 M6    0.288    5.400    horizontal     top region and channels, outside both bands
-M7    1.088    3.612    vertical       whole die, joined to the slices' M6 pairs
+M7    0.544    1.808    vertical       whole die, joined to the slices' M6 pairs
 M8    2.000    6.200    horizontal     whole die
 M9    2.000    6.200    vertical       whole die, supply pins
 ===== ======== ======== ============== =========================================================
 
-The M7 pitch is the slice pitch over 22 (79.488 / 22, on a 0.004 grid), so
+The M7 pitch is the slice pitch over 44 (79.488 / 44, on a 0.004 grid), so
 the straps stand alike over every slice, and a VDD and a VSS strap sit in the
-middle of each channel, 0.903 either side of its centre. Over a slice the
+middle of each channel, 0.452 either side of its centre. Over a slice the
 straps stay clear of its edges, where the top's M6 straps end and a via
 breaks into pieces that violate the cut spacing. Over each slice the top
 closes M6 except on the slice's own M6 straps, so the top's M6 straps end at
@@ -441,9 +441,10 @@ the top grid on the line through the slice's centre, one point on each of
 the slice's M6 straps, and each point's current flows along the strap to
 the nearest V6 vias of the top's M7 straps. With 11 straps to a slice pitch
 every slice read about 18 mV, and doubling the straps brought this to
-12.2 mV (run 045). Straps of twice the width put twice the cuts on each
-crossing and reach 0.27 um closer to the centre line, and every slice then
-reads 8.1 mV on VDD and 9.2 mV on VSS (run 047).
+12.2 mV (run 045). With 44 straps to a slice pitch every M6 strap meets
+twice the crossings again, and the slices read 10.4 mV on VDD and 8.0 mV
+on VSS (run 047). Wider straps would do better, but M7 may be at most
+0.640 wide.
 
 The default via arrays break the via spacing rules above M6, so the M6 to M7
 connections use a cut pitch of 0.078 and the M8 to M9 connections a cut
@@ -481,8 +482,8 @@ Widening M5 or M6 moved that point by less than 1 mV in the project's own
 estimate, while moving way 0 out of the band halved it. With the register
 files out of the band and two M7 straps to each of the old ones, the check
 read 1.746 % on VDD and 1.540 % on VSS, both at slice 3 (run 045). With
-M7 straps of 1.088 it reads 1.15 % on VDD and 1.32 % on VSS, both at the
-slices, and 8.0 mV at the worst register file (run 047).
+44 M7 straps to a slice pitch it reads 1.49 % on VDD and 1.14 % on VSS,
+both at the slices (run 047).
 
 9 Scan
 ======

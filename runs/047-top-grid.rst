@@ -58,34 +58,40 @@ run 045 grid        reference: 22 straps of 0.544 to a slice pitch   1.75 %     
 22 pairs of 1.088   both of the last two                             1.12 %      1.32 %
 =================== ================================================ =========== ===========
 
-The straps of 1.088 take both rails under 1.65 % with the least change:
-one width, the same pitch and the same place of every strap, so the channel
-straps, the slice joins and the M7 tracks left to the top's signals over a
-slice stay as they were. The top's router reported no violation on that
-layout, and its timing at the final stage read +85.9 ps setup and +10.0 ps
-hold. Pairing the straps as well gained 0.03 % on VDD and nothing on VSS,
-and was not taken.
+The straps of 1.088 read best, and were taken first. The first whole
+sign-off run of the top with them failed DRC, because M7 may be at most
+0.640 wide:
+
+.. code-block:: text
+
+   fail rule/M7.W.2: 114 of 'Max. horizontal width of M7 : 640nm' at (51.19, 48.87) in snoop_top, ...
+
+Both pairings keep a legal width but leave VSS near 1.4 %. The 44 straps of
+0.544 keep the strap shape of run 045, which passed DRC, at half the pitch,
+and take both rails under 1.65 %. The top's router reported no violation on
+that layout, and its timing at the final stage read +76.7 ps setup and
++6.0 ps hold before the ECO stage.
 
 4 Result
 ========
 
-The top's M7 straps are now 1.088 wide. The worst points of the attempt
-are the slices, 8.1 mV on VDD and 9.2 mV on VSS, and the worst register
-file reads 8.0 mV. The figures of the final layout come from the whole
-sign-off run of the clean checkout, whose record gives them.
+The top's M7 straps are now 44 to a slice pitch, 0.544 wide on a 1.808
+pitch. The worst points of the attempt are the slices, 10.4 mV on VDD and
+8.0 mV on VSS. The figures of the final layout come from the whole sign-off
+run of the clean checkout, whose record gives them.
 
 ======================= ================= =================
 Figure                  Run 045           This run
 ======================= ================= =================
-M7 strap width          0.544             1.088
-top drop, VDD           1.746 %           1.15 %
-top drop, VSS           1.540 %           1.32 %
-margin to 1.65 %        none              3.5 / 2.3 mV
+M7 straps to a slice    22 of 0.544       44 of 0.544
+top drop, VDD           1.746 %           1.49 %
+top drop, VSS           1.540 %           1.14 %
+margin to 1.65 %        none              1.1 / 3.6 mV
 ======================= ================= =================
 
 5 Not checked
 =============
 
-DRC of the wider straps was not run in these attempts. The whole sign-off
-run of the clean checkout checks it. The drop of the top and the slice is
+DRC was run only on the straps of 1.088, in a whole sign-off run, and on
+the chosen grid in the clean-checkout run. The drop of the top and the slice is
 still computed level by level and added.

@@ -83,8 +83,8 @@ set pdn_m5_pitch       2.700
 set pdn_m6_width       0.288
 set pdn_m6_pitch       5.400
 set pdn_m6_offset      4.400
-set pdn_m7_width       1.088
-set pdn_m7_per_slice   22
+set pdn_m7_width       0.544
+set pdn_m7_per_slice   44
 set pdn_mesh_width     2.000
 set pdn_m8_pitch       6.200
 set pdn_m9_pitch       6.200
