@@ -21,16 +21,16 @@ snoop_top,bench_ack_latency_cycles,15
 snoop_top,bench_shared_cycles_per_kcmd,1998
 snoop_top,bench_shared_line_cycles_per_kcmd,2000
 snoop_top,bench_spread_cycles_per_kcmd,1000
-snoop_top,cell_area_um2,5093.01
+snoop_top,cell_area_um2,5135.31
 snoop_top,core_area_um2,39655.3
 snoop_top,die_area_um2,39862.9
 snoop_top,excepted_endpoints,1294
 snoop_top,exceptions,13
-snoop_top,hold_slack_ns,0.012787
+snoop_top,hold_slack_ns,0.010118
 snoop_top,max_delays_ns,13.2412
 snoop_top,period_ns,1.2412
-snoop_top,power_mw,169.622
-snoop_top,setup_slack_ns,0.042797
+snoop_top,power_mw,169.646
+snoop_top,setup_slack_ns,0.090085
 snoop_top,synth_cells,21605
 snoop_top,timed_endpoints,24517
-snoop_top,wire_length_um,208798
+snoop_top,wire_length_um,209318
