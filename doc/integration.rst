@@ -19,16 +19,17 @@ of its link.
 
 The ports, formats, registers and ordering rules are given in
 *Snoop-invalidate responder: interface*. Figures in these notes come from
-run 045, the last whole sign-off run of both levels (commit ``2720057``),
-unless another run is named. Figures that rest on the macros' typical-only
-timing views, their stated power or their empty GDS are marked as
-estimates.
+run 048, unless another run is named. In that run a clean checkout of
+commit ``4465aaa`` was rebuilt to GDS, and the whole sign-off runs of the
+slice and of the top both ended in SIGNOFF PASS. Figures that rest on the
+macros' typical-only timing views, their stated power or their empty GDS
+are marked as estimates.
 
 2 Outline and pins
 ==================
 
 The block is a rectangle with its origin at the lower left corner. Its
-outline in run 045 is given below.
+outline in run 048 is given below.
 
 =================== ======================= ======================================
 Item                Value                   Note
@@ -39,16 +40,17 @@ supply layers       M8 and M9               supply pins on M9
 =================== ======================= ======================================
 
 The signal pins are grouped by edge as listed below, from the LEF written
-from the routed top of run 045. No pin lies in the reserved M6 band of section 8.
+from the routed top of run 048. No pin lies in the reserved M6 band of
+section 8.
 
 ======= ======= ======================================================= =================== ======
 Edge    Layer   Ports                                                   Range (um)          Pins
 ======= ======= ======================================================= =================== ======
-west    M4      ``clk``, ``rst_n``                                      y 3.2 to 3.5        2
-west    M4      ``ack_valid``, ``ack_ready``, ``ack_data[31:0]``        y 5.1 to 25.4       34
-west    M4      ``cmd_valid``, ``cmd_ready``, ``cmd_data[95:0]``        y 64.6 to 83.5      98
-north   M5      ``upd_valid``, ``upd_data[79:0]``, ``upd_credit``       x 2.0 to 45.7       82
-north   M5      ``hclk``, ``hresetn``, the ``ahb_`` ports,              x 45.8 to 89.5      92
+west    M4      ``clk``, ``rst_n``                                      y 3.2 to 3.4        2
+west    M4      ``ack_valid``, ``ack_ready``, ``ack_data[31:0]``        y 5.1 to 17.6       34
+west    M4      ``cmd_valid``, ``cmd_ready``, ``cmd_data[95:0]``        y 64.7 to 89.4      98
+north   M5      ``upd_valid``, ``upd_data[79:0]``, ``upd_credit``       x 2.1 to 45.7       82
+north   M5      ``hclk``, ``hresetn``, the ``ahb_`` ports,              x 45.8 to 89.4      92
                 ``test_mode``, ``scan_en``, ``scan_in[4:0]``
 east    M4      ``scan_out[4:0]``                                       y 80.6 to 81.0      5
 south   none                                                                                0
@@ -68,6 +70,7 @@ whole height. The supply and the mesh are listed below.
 Item                Value                                  Note
 =================== ====================================== =======================================
 supply              0.70 V at TT (25 C)                    0.63 V at SS (100 C), 0.77 V at FF (0 C)
+M7 straps           0.544 um, 1.808 um pitch each net      vertical, whole die, 44 to a slice pitch
 M8 mesh             2.0 um straps, 6.2 um pitch each net   horizontal, whole die
 M9 mesh             2.0 um straps, 6.2 um pitch each net   vertical, whole die, supply pins
 =================== ====================================== =======================================
@@ -94,8 +97,8 @@ characterized, so every figure in this table is an estimate.
 ================================================ ============ =========================================
 Item                                             Value        Basis
 ================================================ ============ =========================================
-block, sustained workload at TT                  169.7 mW     run 045, each slice at its own figure
-one slice, sustained workload at TT              35.7 mW      run 045
+block, sustained workload at TT                  169.6 mW     run 048, each slice at its own figure
+one slice, sustained workload at TT              35.7 mW      run 048
 single-port 128x64 macro (32 in the slices)      2.0 mW each  specification
 1R1W 64x64 and 128x64 macros (3 at the top)      2.5 mW each  specification
 ================================================ ============ =========================================
@@ -109,22 +112,23 @@ belongs to the chip. The top's share covers the bumps, the M9 and M8 mesh,
 the M7 straps and the top region and channels. The slice's share covers its
 M6 straps down to the cell rails and way macro pins.
 
-The shares and the drops measured in run 045 are listed below. They are
+The shares and the drops measured in run 048 are listed below. They are
 estimates, because the macro powers are the stated ones.
 
 =============== ======== ================== ================== ===========================
 Level           Share    VDD                VSS                Worst point
 =============== ======== ================== ================== ===========================
-top             1.75 %   1.746 % (12.2 mV)  1.540 % (10.8 mV)  slice 3, where its supply
-                                                               enters the top grid
+top             1.75 %   1.488 % (10.4 mV)  1.146 % (8.02 mV)  VDD at slice 3, where its
+                                                               supply enters the top grid,
+                                                               VSS at translation way 1
 slice           0.75 %   0.576 % (4.03 mV)  0.595 % (4.17 mV)  way macros 1 and 2
-both levels     2.50 %   2.32 %             2.14 %             sum of the two rows above
+both levels     2.50 %   2.06 %             1.74 %             sum of the two rows above
 =============== ======== ================== ================== ===========================
 
-The top's margin on VDD is 0.03 mV. A change to the bump pattern, the pad
-size or the slices' power therefore needs the drop check again. The two
-levels were analysed separately and their drops added, and the grid was not
-solved as one.
+The top keeps 1.8 mV of its 12.25 mV share on VDD and 4.2 mV on VSS. A
+change to the bump pattern, the pad size or the slices' power still needs
+the drop check again. The two levels were analysed separately and their
+drops added, and the grid was not solved as one.
 
 5 Clocks
 ========
@@ -146,13 +150,13 @@ test         both pins    100 MHz      10 ns      37 ps        8 ps         shif
 
 The block builds its clock trees from the pins, and its Liberty views carry
 the insertion delay. The mean clock arrival at the top's registers in run
-045 is listed below. The port budgets of section 9 count from it.
+048 is listed below. The port budgets of section 9 count from it.
 
 ============ ============ ============ ============
 Clock        SS           TT           FF
 ============ ============ ============ ============
-``clk``      245.4 ps     174.7 ps     135.7 ps
-``hclk``     64.6 ps      46.7 ps      36.5 ps
+``clk``      255.6 ps     181.6 ps     141.6 ps
+``hclk``     63.8 ps      46.3 ps      36.3 ps
 ============ ============ ============ ============
 
 6 Resets
@@ -188,7 +192,7 @@ with ERROR. Updates sent during that time are ignored and set no flag.
 
 In shift mode the chip drives ``test_mode`` and ``scan_en`` to 1 and the
 100 MHz test clock on both clock pins. In function mode both test inputs
-must be 0. The chains of run 045 are listed below. Each segment passes
+must be 0. The chains of run 048 are listed below. Each segment passes
 its data unchanged, so no chain inverts.
 
 ======= ================== ================== ======= ======== ===================================
@@ -203,7 +207,7 @@ Chain   In                 Out                Domain  Length   Segments
 
 In shift mode every port takes 2.0 ns of the 10 ns period outside the
 block. The chains were flushed in a simulation of the routed netlists of
-both levels without cell delays, with one seed (run 045). No test patterns
+both levels without cell delays, with one seed (run 048). No test patterns
 are delivered.
 
 8 Routing over the block
@@ -215,12 +219,12 @@ levels, over the whole width. The block itself keeps M6 out of y 32.000 to
 64.120 um, the band rounded out to whole tracks. The fabric can use every M6
 track in the band for its east-west routes. Every other layer over the block
 belongs to the block. The floorplan check of both routed levels found no M6
-shape in the band (run 045).
+shape in the band (run 048).
 
-The LEF view as written from the routed top carries the band's routing
-blockage as an M6 obstruction across the whole band. Until the view is
-written without it, the chip must remove that obstruction before it routes
-the fabric over the block.
+The LEF view written from the routed top leaves the band open. Its M6
+obstructions end at y = 31.968 um and start again at y = 64.160 um, and
+none of the 757 lies in the band (run 048). The chip can therefore route
+the fabric over the block from the view as delivered.
 
 The block also keeps an M6 band of its own along the south edge (y from 1.0
 to 4.0 um) for the link clock trunk, the slice resets, ``scan_en`` and
@@ -266,18 +270,25 @@ estimates, because the macros have typical views only. The slices' own port
 budgets are internal to the block and are given in
 *Snoop-invalidate responder: budgets*.
 
-The worst slacks of run 045 are listed below.
+At both levels an ECO stage between routing and the final stage repairs
+the timing that routing leaves short. In run 048 the top's ECO stage
+repaired hold at FF, by the flow's own timing from -0.9 to +13.8 ps in
+function mode and from -2.5 to +11.1 ps in shift mode, with 584 cells
+changed. The slice's ECO stage made no change.
+
+The worst slacks of run 048 are listed below.
 
 =========================================== ============ ===========================================
 Check                                       Slack        Worst end
 =========================================== ============ ===========================================
-setup at SS, any path                       +100.9 ps    ``upd_data[0]`` into the pending table
-output setup at SS                          +181.3 ps    ``ack_valid``
-input hold at SS                            +30.9 ps     ``ahb_hwdata[24]``
-output hold at FF                           +52.3 ps     ``ack_data[30]``
-hold at FF, any path                        +5.4 ps      between two pending-table flops
+setup at SS, any path                       +90.1 ps     ``upd_data[0]`` into the pending table
+output setup at SS                          +92.9 ps     ``scan_out[4]``, from its lockup latch
+input hold at SS                            +39.9 ps     ``ahb_hwdata[27]``
+output hold at FF                           +58.5 ps     ``ack_data[8]``
+hold at FF, function mode                   +13.8 ps     ``ahb_hwdata[9]`` into the AHB write data
+hold at FF, shift mode                      +10.1 ps     AHB write data into the error status
 flat setup at SS, both levels               +93.9 ps     between registers of top and slices
-flat hold at FF, both levels                +6.7 ps      between registers of top and slices
+flat hold at FF, both levels                +9.4 ps      between registers of top and slices
 =========================================== ============ ===========================================
 
 10 Hand-off views
@@ -312,7 +323,8 @@ SDC, standalone ``LEVEL_func.sdc``,           the values that the timer resolved
 SDC, project    ``constraints/`` in the       the constraints of each mode as the flow and
                 repository                    sign-off read them, with the sign-off
                                               command's SDC helper
-routed database ``LEVEL.odb``                 the layout tool's database of the final stage
+routed database ``LEVEL.odb``                 the layout tool's database of the final stage,
+                                              after routing and the ECO stage
 manifest        ``build/views/MANIFEST``      every delivered file with its size and SHA-256
                                               checksum
 =============== ============================= ===============================================
@@ -324,14 +336,40 @@ of its obstructions and closes M1 to M3 and V1 to V4 whole, so that the top
 connects only at the pins. The Liberty views cover function mode only.
 Every arc in them that passes a macro is an estimate. The kit has no GDS for
 the way and register file macros, so the GDS needs their layouts from their
-supplier before chip DRC and LVS. The block's own DRC and LVS in run 045
-took the macros as black boxes.
+supplier before chip DRC and LVS. The block's own DRC and LVS in run 048
+took the macros as black boxes. In the same run each standalone SDC, read
+back on the routed layout at SS, gave the worst setup and hold of the
+project's constraints and the same delay at every port.
 
 10.2 Hold in the slice's timing view
 ------------------------------------
 
-The slice's Liberty view times every input against one clock arrival inside
-the slice, so at FF it reads hold into a slice up to about 31 ps better than
-flat timing does (run 044). The top allows for this at the slices' clock
-pins, and flat timing of both levels meets hold (section 9), but a slice
-timed by its view alone must take that margin.
+The slice's Liberty views are written with the parasitics that the final
+stage extracts, so every input check in them equals the slice's own timing
+(run 046). A view still lumps the wire behind each pin onto the pin. The
+top's driver into a slice pin then sees all of that wire's capacitance at
+once and switches later than in flat timing, so hold into a slice can read
+slightly better by the view. To offset this, the top's constraints give
+the slice's arcs twice the early derate (0.90), as they do for the
+typical-only macros.
+
+``make view-check`` times the routed top once with the slices by their
+views and once flat, and compares the worst hold at each of the 1,664 slice
+inputs. Paths from and to the block's ports are left out, because their
+budgets count from the mean clock arrival, which the slices' registers move
+in flat timing. The largest amounts by which the views read hold better in
+run 048 are listed below.
+
+============ ============ =============== ================================
+Mode         Corner       View better by  Slice input
+============ ============ =============== ================================
+function     SS           6.2 ps          ``u_slice0/west_cmd_in[43]``
+function     FF           3.9 ps          ``u_slice0/west_cmd_in[43]``
+shift        SS           6.2 ps          ``u_slice0/west_cmd_in[43]``
+shift        FF           3.9 ps          ``u_slice0/west_cmd_in[43]``
+============ ============ =============== ================================
+
+The residual lies within the 8 ps hold uncertainty, so a slice timed by its
+views needs no margin beyond it. The top's hold repair keeps 15 ps of hold
+uncertainty at the slices' clock pins (8 ps and the residual, rounded up),
+because the top is laid out against the views.
