@@ -2,9 +2,9 @@
 .. 046-slice-views.rst : slice timing views against flat timing
 .. ===========================================================================
 
-==============================================
+===============================================
 Run 046: slice timing views against flat timing
-==============================================
+===============================================
 
 1 Purpose
 =========

@@ -29,4 +29,10 @@ Run   Record                                    Result
                                                 slices; clock slew and flat hold met
 045   ``045-top-signoff.rst``                   whole sign-off of the top, with the fixes it
                                                 needed
+046   ``046-slice-views.rst``                   slice views from extracted wires, checked
+                                                against flat timing; hold guard 15 ps
+047   ``047-top-grid.rst``                      top M7 straps at the slices' supply entry,
+                                                static drop under 1.65 %
+048   ``048-clean-signoff.rst``                 clean-checkout sign-off of both levels,
+                                                release 1.0
 ===== ========================================= ===============================================
