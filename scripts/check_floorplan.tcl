@@ -490,9 +490,10 @@ proc drives_port {net port_name} {
   return 0
 }
 
+# Spare flops have their inputs tied and join no chain
 set scan_flop_count 0
 foreach inst [$db_block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flop_count
   }
 }

@@ -25,6 +25,10 @@ write_chain_map $layout_dir/scan_chains.txt $maps
 buffer_ports -buffer_cell $port_buffer
 global_connect
 
+# Spare clusters
+insert_spare_clusters $spare_share $spare_reach [list [core_box]]
+global_connect
+
 # Repair and legalize
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]

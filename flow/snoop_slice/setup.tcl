@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_dir [file normalize [file dirname [info script]]/..]
-foreach lib {platform stage floorplan scan} {
+foreach lib {platform stage floorplan scan spares} {
   source $flow_dir/lib/$lib.tcl
 }
 
@@ -98,6 +98,13 @@ set place_density      0.55
 set max_fanout         24
 set port_buffer        BUFx2_ASAP7_75t_R
 
+# Spare clusters take 2 % of the placed cell area, which keeps the slice
+# at 52 % utilization. Each is planned within 14 um of every register it
+# serves, and its block of two rows stands as near there as the rows allow.
+set spare_share        0.02
+set spare_reach        14.0
+set spare_search       15.0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
@@ -112,12 +119,21 @@ set way_clock_pin          clk
 set way_clock_buffer       BUFx4_ASAP7_75t_R
 set hold_margin            10
 
+# Decap beside the clock buffers, then the registers (um)
+set decap_cells            {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
+set decap_clock_reach      3.0
+set decap_register_reach   2.0
+set decap_share            0.25
+set decap_keep             0.432
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
 
 set route_threads      8
-set route_bottom_layer M1
+# The router keeps off M1 as the stock platform does. Its M1 patches on
+# cell pins broke the deck's rule that a V0 is exactly as wide as its M1.
+set route_bottom_layer M2
 set route_top_layer    M6
 set route_iterations   64
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -61,6 +61,11 @@ for {set chain 0} {$chain <= $ahb_chain} {incr chain} {
 write_chain_map $layout_dir/scan_chains.txt $maps
 global_connect
 
+# Spare clusters stay in the top region, out of the channels
+lassign [core_box] x_low y_low x_high y_high
+insert_spare_clusters $spare_share $spare_reach [list [list $x_low $y_low $top_region_width $y_high]]
+global_connect
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -23,6 +23,11 @@ repair_timing -hold -hold_margin $hold_margin
 release_slice_hold
 detailed_placement
 check_placement
+
+# Decap
+insert_decap_near_clocks $decap_cells $decap_clock_reach $decap_register_reach $decap_share $decap_keep
+global_connect
+check_placement
 global_route -congestion_report_file $layout_dir/4_congestion.rpt
 
 # Timing is judged here, ahead of the long detailed route

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_dir [file normalize [file dirname [info script]]/..]
-foreach lib {platform stage floorplan scan} {
+foreach lib {platform stage floorplan scan spares} {
   source $flow_dir/lib/$lib.tcl
 }
 source $flow_dir/snoop_top/outline.tcl
@@ -116,6 +116,15 @@ set ahb_chain          4
 set place_density      0.60
 set max_fanout         24
 
+# Spare clusters take 2 % of the routed cell area, in the top region only.
+# Repair and the tree add a fifth to the cells after placement, so the
+# share is taken larger there. Each cluster is planned within 14 um of
+# every register it serves, and its block of two rows stands as near there
+# as the rows allow.
+set spare_share        0.024
+set spare_reach        14.0
+set spare_search       15.0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
@@ -128,6 +137,13 @@ set macro_clock_buffer BUFx4_ASAP7_75t_R
 set hold_margin        10
 set shift_hold_margin  20
 set slice_hold_uncertainty 15
+
+# Decap beside the clock buffers, then the registers (um)
+set decap_cells        {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
+set decap_clock_reach  3.0
+set decap_register_reach 2.0
+set decap_share        0.25
+set decap_keep         0.432
 
 # ----------------------------------------------------------------------------
 # Pictures
