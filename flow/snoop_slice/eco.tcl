@@ -158,7 +158,10 @@ lappend report ""
 # ----------------------------------------------------------------------------
 
 if {![llength $failing]} {
+  # The copy takes the time of writing, so that make does not run the
+  # stage again until its inputs change
   file copy -force $layout_dir/$routed_stage.odb $layout_dir/$eco_stage.odb
+  file mtime $layout_dir/$eco_stage.odb [clock seconds]
   lappend report [format "%-28s %10s" Check Routed]
   dict for {check value} $routed {
     lappend report [format "%-28s %s" $check [figure_text $check $value]]
@@ -254,8 +257,6 @@ for {set round 1} {$round <= $eco_rounds && [llength $failing]} {incr round} {
   set failing [failing_checks $figures $hold_target]
 }
 
-# The final stage adds the fill
-write_db $layout_dir/$eco_stage.odb
 
 # ----------------------------------------------------------------------------
 # Report
@@ -298,3 +299,19 @@ dict for {name cell} $cells_routed {
 lappend report "" "[llength $changes] cells changed, $rerouted nets routed again"
 puts [join $report \n]
 write_report $layout_dir/$eco_stage.rpt [concat $report $changes]
+
+# A stage that still fails leaves no database for the next one, only a
+# copy to look at
+if {[llength $failing] || $router_violations} {
+  file delete $layout_dir/$eco_stage.odb
+  write_db $layout_dir/${eco_stage}_failed.odb
+  set reasons $failing
+  if {$router_violations} {
+    lappend reasons "$router_violations router violations"
+  }
+  error "eco: still failing after $eco_rounds rounds: [join $reasons {, }]"
+}
+
+# The final stage adds the fill
+write_db $layout_dir/$eco_stage.odb
+
