@@ -39,7 +39,7 @@ BLOCK_LIBS_snoop_top := build/snoop_slice/layout/snoop_slice_slow.lib
 CI_STAGE_snoop_slice ?= 2_place
 
 # Own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := bus-latency xprop slvt-share check-routed flat-timing scan-shift view-check
+OWN_CHECKS := bus-latency xprop slvt-share check-routed check-spares flat-timing scan-shift view-check
 
 include tools/tools.mk
 include flow/flow.mk
@@ -144,6 +144,25 @@ check-routed: build/snoop_slice/layout/final.def build/snoop_top/layout/final.de
 	  grep -E '^(PASS|FAIL)|^check_floorplan' build/$$block/layout/check_routed.log; \
 	done; exit $${status:-0}
 
+# Spare clusters, their ties and reach, and the decap of both routed levels
+.PHONY: check-spares
+check-spares: build/snoop_slice/layout/final.odb build/snoop_top/layout/final.odb
+	@for level in snoop_slice snoop_top; do \
+	  CHECK_LEVEL=$$level $(LAYOUT) scripts/check_spares.tcl > build/$$level/layout/check_spares.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO)' build/$$level/layout/check_spares.log \
+	    || { echo "FAIL  check_spares $$level: no result"; status=1; }; \
+	done; exit $${status:-0}
+
+# Placed cells of both routed levels and the whole block, by kind
+.PHONY: cell-count
+cell-count: build/snoop_slice/layout/final.odb build/snoop_top/layout/final.odb
+	@for level in snoop_slice snoop_top; do \
+	  COUNT_LEVEL=$$level COUNT_OUT=build/$$level/layout/cell_count.txt $(LAYOUT) scripts/cell_count.tcl \
+	    > build/$$level/layout/cell_count.log 2>&1 || { tail -n 5 build/$$level/layout/cell_count.log; exit 1; }; \
+	done
+	python3 scripts/cell_table.py build/snoop_slice/layout/cell_count.txt build/snoop_top/layout/cell_count.txt \
+	  | tee build/cell_count.rst
+
 # Placement fails on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an unconnected supply pin
 check-placed-snoop_slice: build/snoop_slice/layout/$(CI_STAGE_snoop_slice).odb
@@ -166,7 +185,7 @@ signoff-snoop_top: signoff-snoop_slice abstract-snoop_slice
 # release bars
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-snoop_top $(OWN_CHECKS) views bus-plan
+signoff: signoff-snoop_top $(OWN_CHECKS) views bus-plan cell-count
 
 # =============================================================================
 # Continuous integration
@@ -178,7 +197,7 @@ CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xpro
             place-snoop_slice check-placed-snoop_slice check-floorplan-snoop_slice \
             early-snoop_slice gds-snoop_slice equiv-snoop_slice abstract-snoop_slice \
             synth-snoop_top early-snoop_top gds-snoop_top \
-            check-routed flat-timing view-check scan-shift slvt-share bus-plan
+            check-routed check-spares flat-timing view-check scan-shift slvt-share bus-plan
 
 .PHONY: test ci
 test:
