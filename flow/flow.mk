@@ -312,13 +312,20 @@ $(FLAT_DIR)/%_2_place.spef: build/%/layout/2_place.odb scripts/flat_timing.tcl
 	  $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/$*_estimate.log 2>&1 \
 	  || { tail -n 20 $(FLAT_DIR)/$*_estimate.log; exit 1; }
 
+# One session for each mode and corner, then one to join a mode's figures
 .PHONY: flat-timing
 flat-timing: $(FLAT_NEEDS)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for mode in $(FLAT_MODES); do \
-	  $(FLAT_FILES) FLAT_OUT=$(FLAT_DIR) FLAT_MODE=$$mode $(LAYOUT) scripts/flat_timing.tcl \
+	  for corner in slow fast; do \
+	    rm -f $(FLAT_DIR)/$${mode}_$$corner.txt; \
+	    $(FLAT_FILES) FLAT_OUT=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { status=1; tail -n 5 $(FLAT_DIR)/$${mode}_$$corner.log; }; \
+	  done; \
+	  $(FLAT_FILES) FLAT_OUT=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_STEP=report $(LAYOUT) scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$$mode.log 2>&1 || status=1; \
-	  sed -n '/^Flat timing/,/^FLAT TIMING/p' $(FLAT_DIR)/$$mode.log; \
+	  sed -n '/^flat: /p; /^Flat timing/,/^FLAT TIMING/p' $(FLAT_DIR)/$$mode.log; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -3,8 +3,10 @@
 # ============================================================================
 
 # Arguments through the environment:
-#   FLAT_STEP       time (default), or estimate to write a placed level's SPEF
+#   FLAT_STEP       time (default), report to join a mode's two corners, or
+#                   estimate to write a placed level's SPEF
 #   FLAT_MODE       func or shift
+#   FLAT_CORNER     slow or fast, one a session
 #   FLAT_TOP_V, FLAT_TOP_SPEF, FLAT_SLICE_V, FLAT_SLICE_SPEF   inputs
 #   FLAT_SOURCE     words for the report's first line (routed, or placed)
 #   FLAT_EXTRA_SDC  constraints read after the mode's own
@@ -44,21 +46,139 @@ if {$step eq "estimate"} {
 }
 
 # ============================================================================
+# Report of a mode
+# ============================================================================
+
+# Joins the figures of the two corner sessions of a mode. A figure that is
+# missing, unparsed or negative fails.
+set mode [setting FLAT_MODE func]
+
+if {$step eq "report"} {
+  proc show {value} {
+    if {$value eq ""} {
+      return "no path"
+    }
+    return [format "%.1f ps" $value]
+  }
+
+  set figures {}
+  set references {}
+  set failed 0
+  foreach corner {slow fast} {
+    set name $out_dir/${mode}_$corner.txt
+    if {![file exists $name]} {
+      puts "flat: $name is missing"
+      incr failed
+      continue
+    }
+    set file [open $name]
+    foreach line [split [string trim [read $file]] \n] {
+      if {[lindex $line 0] eq "reference"} {
+        lappend references [lrange $line 1 end]
+      } else {
+        lassign $line item check value
+        dict set figures $item "$check $corner" $value
+      }
+    }
+    close $file
+  }
+
+  proc figure {item column} {
+    upvar failed failed figures figures
+    set value ""
+    if {[dict exists $figures $item $column]} {
+      set value [dict get $figures $item $column]
+    }
+    if {![string is double -strict $value] || $value < 0} {
+      incr failed
+    }
+    return [show $value]
+  }
+
+  set buses {}
+  foreach index {0 1 2 3} {
+    lappend buses "command to slice $index"
+  }
+  foreach index {0 1 2 3} {
+    lappend buses "response from slice $index"
+  }
+  set paths {"between registers" "from input ports" "to output ports"}
+  set columns {{setup slow} {hold slow} {hold fast}}
+
+  set source [setting FLAT_SOURCE "routed netlists with extracted parasitics"]
+  set report [open $out_dir/$mode.rst w]
+  puts $report "Flat timing of snoop_top in mode $mode, from $source."
+  puts $report ""
+  set rule "====================== ==================== ==================== ===================="
+  foreach {title rows} [list Bus $buses Paths $paths] {
+    puts $report $rule
+    puts $report [format "%-22s %-20s %-20s %-20s" $title "Setup at SS" "Hold at SS" "Hold at FF"]
+    puts $report $rule
+    foreach row $rows {
+      set cells [list $row]
+      foreach column $columns {
+        lappend cells [figure $row $column]
+      }
+      puts $report [format "%-22s %-20s %-20s %-20s" {*}$cells]
+    }
+    puts $report $rule
+    puts $report ""
+  }
+
+  if {![llength $references]} {
+    puts "flat: no port budget reference"
+    incr failed
+  }
+  puts $report "Port budgets count from the register nearest the mean clock arrival at the top's own registers."
+  puts $report ""
+  set rule "======== ====== ============ =================================================================="
+  puts $report $rule
+  puts $report [format "%-8s %-6s %-12s %s" Clock Corner "Mean arrival" "Reference clock pin"]
+  puts $report $rule
+  foreach clock [lsort -unique [lmap reference $references {lindex $reference 0}]] {
+    foreach corner {slow fast} {
+      set found [lsearch -inline -all -index 1 [lsearch -inline -all -index 0 $references $clock] $corner]
+      if {[llength $found] != 1} {
+        puts "flat: clock $clock has no port budget reference at $corner"
+        incr failed
+        continue
+      }
+      lassign [lindex $found 0] clock corner mean pin
+      puts $report [format "%-8s %-6s %-12s %s" $clock $corner [show $mean] $pin]
+    }
+  }
+  puts $report $rule
+  close $report
+
+  set summary [open $out_dir/$mode.rst]
+  puts [read $summary]
+  close $summary
+  if {$failed} {
+    puts "FLAT TIMING FAIL: $failed figures missed or had no path in mode $mode"
+    exit 1
+  }
+  puts "FLAT TIMING PASS in mode $mode"
+  exit 0
+}
+
+# ============================================================================
 # Design
 # ============================================================================
 
-set mode       [setting FLAT_MODE func]
+set corner     [setting FLAT_CORNER slow]
 set sdc_file   [dict get {func constraints/snoop_top.sdc shift constraints/snoop_top_shift.sdc} $mode]
 set way_macro  fakeram7_128x64
+set figures_file $out_dir/${mode}_$corner.txt
+file delete $figures_file
 
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [platform_libraries $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach macro [list $xlate_macro $rob_macro $way_macro] {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-  }
+# One corner a session, as sign-off times them. The register that port
+# budgets count from is chosen at each corner alone.
+define_corners $corner
+foreach lib [platform_libraries $corner] {
+  read_liberty -corner $corner $lib
+}
+foreach macro [list $xlate_macro $rob_macro $way_macro] {
+  read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
 }
 
 read_verilog [setting FLAT_SLICE_V]
@@ -73,7 +193,37 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 # Sign-off's view of the mode: test inputs held, clocks propagated
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+
+# Port budgets count from the register nearest the mean clock arrival. The
+# top's sign-off sees the slices as timing views, so the mean there is over
+# the top's own registers. The slices' registers are hidden from register
+# queries while the constraints are read, which gives the same reference.
+# Sign-off leaves the macros out by their layout, which is not read here,
+# so the top's macros are hidden by name.
+rename all_registers all_registers_of_both_levels
+proc all_registers {args} {
+  set found {}
+  foreach pin [all_registers_of_both_levels {*}$args] {
+    if {[string match u_slice*/* [get_full_name $pin]]
+        || [get_property [$pin instance] ref_name] in [list $::xlate_macro $::rob_macro]} {
+      continue
+    }
+    lappend found $pin
+  }
+  return $found
+}
+
 read_sdc $sdc_file
+
+set references {}
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  set pin [dict get [at_mean_arrival $name] -reference_pin]
+  lappend references [list reference $name $corner [mean_clock_arrival $name] [get_full_name $pin]]
+}
+
+rename all_registers {}
+rename all_registers_of_both_levels all_registers
 
 # The way macros have a typical view only, like the register files
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$way_macro]
@@ -88,9 +238,9 @@ if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
 # Slack
 # ============================================================================
 
-proc worst_slack {delay corner args} {
+proc worst_slack {delay args} {
   set worst ""
-  foreach path [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack \
+  foreach path [find_timing_paths -path_delay $delay -corner $::corner -sort_by_slack \
       -group_path_count 1 {*}$args] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
@@ -100,12 +250,8 @@ proc worst_slack {delay corner args} {
   return $worst
 }
 
-# Port budgets count from the mean clock arrival over every register of the
-# flat design here, and the slices' registers pull it later than the top's
-# own. Port paths are therefore judged by the top's sign-off, and the flat
-# figure takes paths between registers alone.
-proc worst_internal_slack {delay corner} {
-  foreach path [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack \
+proc worst_internal_slack {delay} {
+  foreach path [find_timing_paths -path_delay $delay -corner $::corner -sort_by_slack \
       -group_path_count 2000 -endpoint_path_count 1] {
     if {![get_property [get_property $path startpoint] is_port]
         && ![get_property [get_property $path endpoint] is_port]} {
@@ -123,75 +269,32 @@ proc lane_pins {slice port width} {
   return $pins
 }
 
-set columns {{setup slow max} {hold slow min} {hold fast min}}
-set failed 0
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+set checks  [dict get {slow {{setup max} {hold min}} fast {{hold min}}} $corner]
 
-proc show {value} {
-  if {$value eq ""} {
-    return "no path"
-  }
-  return [format "%.1f ps" $value]
-}
-
-set rows {}
-foreach direction {command response} {
+set figures [open $figures_file.part w]
+foreach check $checks {
+  lassign $check type delay
   foreach index {0 1 2 3} {
-    if {$direction eq "command"} {
-      set name "command to slice $index"
-      set pins [lane_pins u_slice$index west_cmd_in 72]
-    } else {
-      set name "response from slice $index"
-      set pins [lane_pins u_slice$index west_rsp_out 40]
-    }
-    set row [list $name]
-    foreach column $columns {
-      lassign $column check corner delay
-      set slack [worst_slack $delay $corner -through $pins]
-      if {$slack eq "" || $slack < 0} {
-        incr failed
-      }
-      lappend row [show $slack]
-    }
-    lappend rows $row
+    puts $figures [list "command to slice $index" $type \
+      [worst_slack $delay -through [lane_pins u_slice$index west_cmd_in 72]]]
+    puts $figures [list "response from slice $index" $type \
+      [worst_slack $delay -through [lane_pins u_slice$index west_rsp_out 40]]]
   }
-}
+  puts $figures [list "between registers" $type [worst_internal_slack $delay]]
+  puts $figures [list "from input ports" $type [worst_slack $delay -from $inputs]]
+  puts $figures [list "to output ports" $type [worst_slack $delay -to $outputs]]
 
-set source [setting FLAT_SOURCE "routed netlists with extracted parasitics"]
-set report [open $out_dir/$mode.rst w]
-puts $report "Flat timing of snoop_top in mode $mode, from $source."
-puts $report ""
-set rule "====================== ==================== ==================== ===================="
-puts $report $rule
-puts $report [format "%-22s %-20s %-20s %-20s" Bus "Setup at SS" "Hold at SS" "Hold at FF"]
-puts $report $rule
-foreach row $rows {
-  puts $report [format "%-22s %-20s %-20s %-20s" {*}$row]
+  set paths_file $out_dir/${mode}_${type}_$corner.rpt
+  report_checks -path_delay $delay -corner $corner -group_path_count 5 > $paths_file
+  report_checks -path_delay $delay -corner $corner -from $inputs >> $paths_file
+  report_checks -path_delay $delay -corner $corner -to $outputs >> $paths_file
 }
-puts $report $rule
-puts $report ""
-
-foreach column $columns {
-  lassign $column check corner delay
-  set slack [worst_internal_slack $delay $corner]
-  if {$slack eq "" || $slack < 0} {
-    incr failed
-  }
-  puts $report [format "Worst %s at %s between registers of both levels: %s" $check $corner [show $slack]]
-  puts $report [format "Worst %s at %s with ports, budgets from the flat mean: %s" $check $corner \
-    [show [worst_slack $delay $corner]]]
+foreach reference $references {
+  puts $figures $reference
 }
-close $report
-
-report_checks -path_delay max -corner slow -group_path_count 5 > $out_dir/${mode}_setup_slow.rpt
-report_checks -path_delay min -corner slow -group_path_count 5 > $out_dir/${mode}_hold_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 > $out_dir/${mode}_hold_fast.rpt
-
-set summary [open $out_dir/$mode.rst]
-puts [read $summary]
-close $summary
-if {$failed} {
-  puts "FLAT TIMING FAIL: $failed figures missed or had no path in mode $mode"
-  exit 1
-}
-puts "FLAT TIMING PASS in mode $mode"
+close $figures
+file rename -force $figures_file.part $figures_file
+puts "flat: figures of mode $mode at $corner in $figures_file"
 exit 0
