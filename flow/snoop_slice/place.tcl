@@ -34,6 +34,32 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup
+
+# A feedthrough's buffer goes beside its input pin. The timing views lump
+# the wire behind a pin onto the pin, so with the buffer far from the pin
+# hold into the slice read 8.9 ps better by the view than flat (run 049).
+set db_block [ord::get_db_block]
+set core [$db_block getCoreArea]
+set moved 0
+foreach bterm [$db_block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set output [$buffer findITerm Y]
+  if {![string match BUF* [[$buffer getMaster] getName]] || $output eq "NULL"
+      || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] == 0} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+  $buffer setLocation $x [$pin yMin]
+  incr moved
+}
+puts "feedthrough buffers beside their input pins: $moved"
+
 detailed_placement
 check_placement
 

@@ -361,14 +361,17 @@ def check_segment(label, elements, mapped, problems, chained):
     return len(flops), polarity, inverters, len(latches)
 
 
-# A scan flop on no chain would never be loaded or read by the tester
+# A scan flop on no chain would never be loaded or read by the tester. The
+# spare flops have every input tied and join no chain.
 def check_unchained(module, chained, problems):
     flops = {name for name, (cell, _) in module.instances.items() if base_cell(cell).startswith("SDFH")}
-    unchained = sorted(flops - chained)
+    spares = {name for name in flops if name.lstrip("\\").startswith("spare_")}
+    unchained = sorted(flops - spares - chained)
     if unchained:
         problems.append(f"{module.name}: {len(unchained)} scan flops on no chain, first {unchained[0]}")
     plain = sum(1 for cell, _ in module.instances.values() if re.match(r"DFF", base_cell(cell)))
-    return f"{module.name}: {len(flops)} scan flops, {len(chained)} on chains, {plain} plain flops"
+    return (f"{module.name}: {len(flops) - len(spares)} scan flops, {len(chained)} on chains, "
+            f"{len(spares)} spare flops, {plain} plain flops")
 
 
 def slice_segments(slice_level, chain_map, chain_count, problems, notes):
