@@ -65,10 +65,43 @@ result sdc_names [expr {[llength $unmatched] == 0}] \
 
 estimate_parasitics -placement
 
-# Unconstrained endpoints, unclocked registers, loops and missing port
-# delays, as the timer sees them. check_setup returns 1 when it is clean.
-set setup_clean [check_setup -verbose]
+# Unconstrained endpoints, loops, clock faults and missing port delays, as
+# the timer sees them. check_setup returns 1 when it is clean.
+set setup_clean [check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+  -unconstrained_endpoints -loops -generated_clocks]
 result constrained [expr {$setup_clean == 1}] "check_setup [expr {$setup_clean == 1 ? "clean" : "lists faults above"}]"
+
+# Unclocked registers apart, because a spare flop's clock pin is tied on
+# purpose. Any other unclocked pin, or a line that names no pin, fails.
+sta::redirect_string_begin
+check_setup -no_clock -verbose
+set unclocked_text [sta::redirect_string_end]
+set unclocked {}
+set tied 0
+foreach line [split $unclocked_text \n] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match "Warning: There are * unclocked register/latch pins." $pin]} {
+    continue
+  }
+  set slash [string last / $pin]
+  set inst [$db_block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set driver ""
+  if {$inst ne "NULL" && [string match spare_* [$inst getName]]} {
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+  }
+  if {[string match TIE* $driver]} {
+    incr tied
+  } else {
+    lappend unclocked $pin
+  }
+}
+result clocked [expr {[llength $unclocked] == 0}] \
+  "[llength $unclocked] unclocked register pins [lrange $unclocked 0 4], $tied tied spare flop clocks"
 
 # ============================================================================
 # Macros
