@@ -541,7 +541,7 @@ band_m6_free            no M6 wire, strap or via of the level in a band it may n
 signal_layers           no signal wire above the top signal layer
 chain_N                 the chain runs from scan_in to scan_out through its flops, one lockup latch
                         per level and, at the top, the four slices in order
-chains_complete         every scan flop lies on a chain
+chains_complete         every scan flop but the spare flops lies on a chain
 synchronizers_out       no synchronizer flop is a scan flop
 ======================= ==============================================================================
 
@@ -587,3 +587,123 @@ skew of the tree         26.4 ps
 slew at a register       37.9 ps at most
 clock wire               7,910 um
 ======================== ==================
+
+12 Spare cells and decap
+========================
+
+12.1 Spare clusters
+-------------------
+
+Both levels carry clusters of spare gates, so that a later change can be
+made in the metal layers alone. The slice is one master, so a slice change
+is made in all four places alike. Every cluster holds the same gates, in
+RVT, listed below with the kind of fix each serves.
+
+=============== ======================== ===== ===============================================================
+Member          Master                   Count Use
+=============== ======================== ===== ===============================================================
+``nand2_0/1``   NAND2xp5_ASAP7_75t_R     2     valid, ready and enable terms of the probe queue and the
+                                               reorder buffer
+``nor2_0/1``    NOR2xp33_ASAP7_75t_R     2     the same terms of the other polarity, and reset qualifiers
+``inv_0/1``     INVx1_ASAP7_75t_R        2     polarity of any of the above, or a delay on a hold path
+``buf``         BUFx2_ASAP7_75t_R        1     a repeater or a hold buffer
+``aoi22``       AOI22xp5_ASAP7_75t_R     1     the reconcile's set compare and match terms, the
+                                               correction stage's bit select
+``oai22``       OAI22xp5_ASAP7_75t_R     1     the same of the other polarity
+``mux2``        AO22x1_ASAP7_75t_R       1     a 2:1 select with an inverter of the cluster, for the
+                                               reconcile's priority, the queue's entry select or the
+                                               reorder buffer's slot select (the kit has no mux cell)
+``xor2``        XOR2xp5_ASAP7_75t_R      1     a compare bit of the reconcile or the tag compare, a
+                                               syndrome bit of the SEC-DED correction
+``flop``        SDFHx1_ASAP7_75t_R       1     a pipeline stage or a state bit, with the scan pins of the
+                                               other flops
+``tie_0/1``     TIELOx1_ASAP7_75t_R      2     the tied inputs of the cluster
+=============== ======================== ===== ===============================================================
+
+Every instance is named ``spare_NNN_member``, with ``NNN`` the cluster's
+number, so that a later check of a frozen layout can except them by name.
+Every input of a cluster is tied low through one of its two tie cells
+(``spare_NNN_low_0`` and ``_1``, 15 and 14 inputs), so that a metal change
+can cut an input off its tie and join it to a signal. The outputs are left
+open. The spare flop's clock pin is tied too, so it is no clock sink and
+the tree and its figures are the same as without it. The gates and ties are
+marked dont_touch with their tie nets, so that repair neither sizes nor
+removes them. The flop stays unmarked, because the tree builder stops on a
+marked flop, and it is kept by its lock and its tied clock.
+
+The clusters are made by ``flow/lib/spares.tcl`` after global placement,
+before repair. The count comes from the share of the cell area that the
+level's settings give. The sites are chosen by farthest-point selection
+over the level's registers: the first site is the register nearest the
+registers' mean, and each further one the register farthest from every
+site so far, until the count is reached and every register lies within
+14 um of a site. Each cluster is a block of two rows (the flop and the wide
+gates below, the small gates and ties above, 2.97 um wide), placed on the
+legal rows nearest its site, clear of macros, blockages, taps and fixed
+cells, and locked. Legalizing then moves the other cells around it. At the
+top the clusters stay in the top region, west of channel 0, so they never
+lie in a channel, and every wire to them can run on M1 to M5 outside the
+reserved band.
+
+The share is 2 % of the placed cell area in the slice, which keeps the
+slice's utilization at placement at 52 %. The top's cells grow by a fifth
+between placement and routing, so its share at placement is 2.4 %, to
+come to 2 % of the routed cells.
+
+12.2 Decap
+----------
+
+Decap cells (``DECAPx10`` down to ``DECAPx1``) are placed after the last
+detailed placement before detailed routing, in the slice's global routing
+stage and in the top's routing stage, by ``insert_decap_near_clocks``. The
+free stretches of every row are ranked: first those within 3 um of a clock
+tree buffer, nearest first, then those within 2 um of a register. Each
+stretch keeps at least half its width, and never less than 0.432 um, free
+for later hold buffers, and decap stops at a quarter of the level's free
+row area. A decap cell takes the threshold of the cell beside it, so that
+the implant stays continuous, and is locked, so that later legalizing and
+the removal of fill leave it. Fill closes the rest of the rows after
+routing, as before.
+
+No dynamic drop analysis runs on this machine, so the effect of the decap
+on supply noise is not measured. The static drop does not depend on it.
+
+12.3 Figures and check
+----------------------
+
+``scripts/check_spares.tcl`` (``make check-spares``) reads each routed level
+and fails unless every cluster is complete, in RVT and within 6 um across,
+every spare input is tied to a tie cell of its cluster, no spare output has
+a load, every spare flop's clock is tied, the gates and ties are marked
+dont_touch, the spares are 1.5 % to 2.5 % of the standard-cell area (fill,
+taps, decap and macros aside), no cluster lies in a channel, and every
+register lies within 25 um of a cluster, measured from its centre to the
+farthest cell of the nearest cluster (Manhattan). It also reports the
+decap and fill. The check was seen to fail on the routed levels of release
+1.0, which have no spares, and on test layouts with a tie removed, a cell
+moved 40 um off its cluster, a cluster in a channel and too few clusters.
+
+The reset stations of slices 1 to 3 sit in channels 1 to 3, a slice width
+away from the top region, so no cluster can lie within 25 um of them while
+the clusters stay out of the channels. The check lists them apart with
+their distance and does not count them against the reach. A change at
+one of them would be made with the channel's own cells or a new cell in
+the channel.
+
+The table gives the figures of the routed levels (run 049).
+
+================================ ================== ==================
+Figure                           Slice              Top
+================================ ================== ==================
+clusters                         31                 79
+spare cells                      434                1,106
+spare area                       39.8 um2           101.4 um2
+share of standard-cell area      1.81 %             1.94 %
+largest distance to a cluster    13.3 um            12.5 um
+registers measured               3,132              5,783, and 3
+                                                    reset stations
+                                                    listed apart
+utilization at placement         52.4 %             (no target)
+decap cells                      1,165              4,820
+decap area                       138.0 um2          664.9 um2
+================================ ================== ==================

@@ -373,3 +373,36 @@ The residual lies within the 8 ps hold uncertainty, so a slice timed by its
 views needs no margin beyond it. The top's hold repair keeps 15 ps of hold
 uncertainty at the slices' clock pins (8 ps and the residual, rounded up),
 because the top is laid out against the views.
+
+11 Spare cells and metal-only changes
+=====================================
+
+From release 1.1 both levels carry clusters of spare gates and decap, so
+that a change after tape-out can be made in the metal layers alone. The
+placement, contents and figures are given in *Snoop-invalidate responder:
+floorplan*, section 12. The table sums them up for the delivered block.
+
+================================ ====================== ======================
+Item                             Slice (each of four)   Top
+================================ ====================== ======================
+spare clusters                   31                     79
+cells in a cluster               12 gates and 2 ties    12 gates and 2 ties
+largest register-to-cluster      13.3 um                12.5 um (three reset
+distance                                                stations in channels
+                                                        1 to 3 excepted)
+decap cells                      1,165 (138.0 um2)      4,820 (664.9 um2)
+================================ ====================== ======================
+
+Every spare instance is named ``spare_NNN_member`` and is listed in the
+delivered netlist and routed database of its level, with its inputs tied
+low through the cluster's ``TIELOx1`` cells and its outputs open. A change
+cuts an input from its tie net, joins it to the signal, and routes the new
+wires on M1 to M5, or M1 to M7 at the top outside the slices. No wire to a
+spare may use M6 in the reserved band. A change inside the slice is the
+same in all four instances, because they are one master, and changes the
+slice's GDS, LEF and timing views, which the top then reads again.
+
+The routed netlists keep the spares, so a chip-level equivalence check
+must expect unloaded cells and one register per cluster with a tied clock
+in each level. The decap has no signal pins. Its effect on supply noise is
+not measured, because no dynamic drop analysis runs on this machine.

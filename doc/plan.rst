@@ -513,7 +513,12 @@ scan shift simulation       a pattern through every chain of both levels in shif
 four-state reset            the simulator in four states, no control output unknown after
                             either reset
 flat timing                 routed netlists of both levels with each slice instance's own
-                            parasitics, setup at SS, hold at SS and FF, flat slack per bus
+                            parasitics, one corner a session, port budgets from the top's own
+                            registers, setup at SS, hold at SS and FF of paths between
+                            registers, from input ports and to output ports, flat slack per bus
+spare clusters              complete clusters, tied inputs, open outputs, 1.5 to 2.5 % of the
+                            cell area, no cluster in a channel, every register within 25 um
+                            of a cluster, and the count and area of decap, on both routed levels
 bus latency                 exactly two cycles each way between the top and every slice port
 floorplan check             utilization, keep-outs, pin sides, macro orientation, chains,
                             routing layers, reserved M6 band, channels of 10 um at most,
@@ -545,6 +550,12 @@ copy, and a sign-off configuration of its own with the same limits. The
 outline of each level
 (slice 74.304 x 96.120, top 414.720 x 96.120) joins the locked limits at
 this point.
+
+Release 1.1 changes the layout scripts only. It is a new base built from
+the frozen RTL, with spare clusters and decap in both levels for later
+metal-only changes (*Snoop-invalidate responder: floorplan*, section 12),
+so the sign-off command's equivalence checks still compare the routed
+netlists with the frozen RTL. Release 1.0 is rebuilt from its own commit.
 
 The design is signed off when both levels report SIGNOFF PASS and the own
 checks pass. Until then each miss stands in ``signoff/pending`` with its

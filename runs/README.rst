@@ -6,33 +6,77 @@
 Run table
 ==========
 
-Each run that decided something has a record in this folder. The table
-lists them in order, with what each changed or found. ``signoff.csv`` holds
-the figures of the last whole sign-off run of each level, which the
+Each run that decided something has a record in this folder. ``signoff.csv``
+holds the figures of the last whole sign-off run of each level, which the
 sign-off command compares against.
 
-===== ========================================= ===============================================
-Run   Record                                    Result
-===== ========================================= ===============================================
-001   ``001-first-synthesis.rst``               both levels at full size, cell counts against
-                                                the estimates
-010   ``010-slice-outline-and-grid.rst``        slice outline at 52 % utilization, M5 grid
-011   ``011-slice-budgets.rst``                 feedthrough bound and scan outputs of the slice
-012   ``012-slice-to-gds.rst``                  slice routed to GDS, its sign-off groups met
-020   ``020-placed-design-check.rst``           placed-design check seen to fail on bad input
-021   ``021-slvt-share.rst``                    SLVT share of both levels under 28 %
-040   ``040-top-clock-tree.rst``                top register tree beside the slice trunk
-041   ``041-flat-timing.rst``                   flat timing of both levels, bus slacks
-042   ``042-top-routed.rst``                    top routed against the routed slice
-043   ``043-top-rebuilt.rst``                   top rebuilt against the final slice views
-044   ``044-top-clock-and-hold.rst``            register-file clock buffers, hold guard at the
-                                                slices; clock slew and flat hold met
-045   ``045-top-signoff.rst``                   whole sign-off of the top, with the fixes it
-                                                needed
-046   ``046-slice-views.rst``                   slice views from extracted wires, checked
-                                                against flat timing; hold guard 15 ps
-047   ``047-top-grid.rst``                      top M7 straps at the slices' supply entry,
-                                                static drop under 1.65 %
-048   ``048-clean-signoff.rst``                 clean-checkout sign-off of both levels,
-                                                release 1.0
-===== ========================================= ===============================================
+The table lists the runs in order, with one row for each level that a run
+covered, the stage it reached, its figures there and what it changed or
+found.
+
+===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
+Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Record                             Result
+===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
+001   slice synthesis       +1     n/r    n/r    n/r      n/r   n/r          ``001-first-synthesis.rst``        PROBE_DEPTH set to 24 (9,792 cells)
+001   top   synthesis       +34    n/r    n/r    n/r      n/r   n/r          ``001-first-synthesis.rst``        23,110 cells, 28 % over the estimate
+010   slice placement       n/r    n/r    n/r    493      n/r   util 51.8 %  ``010-slice-outline-and-grid.rst`` outline cut to 74.3 x 96.1 um, M5
+                                                                                                                straps of 0.504 over the ways
+011   slice clock tree      +28.4  0      +10.0  n/r      n/r   n/r          ``011-slice-budgets.rst``          feedthrough bound and scan-out false
+                                                                                                                path, placed WNS from -87.2 ps
+012   slice sign-off        +22.6  n/r    +8.9   1,746    0     design 5,097 ``012-slice-to-gds.rst``           routed to GDS with port buffers and way
+                                                                                                                clock buffers, SIGNOFF PASS
+020   slice placement       n/r    n/r    n/r    n/r      n/r   n/r          ``020-placed-design-check.rst``    placed-design check passes, and fails
+                                                                                                                on three bad inputs
+021   slice final           n/r    n/r    n/r    n/r      n/r   n/r          ``021-slvt-share.rst``             SLVT 8.6 % of 12,472 cells
+021   top   final           n/r    n/r    n/r    n/r      n/r   n/r          ``021-slvt-share.rst``             SLVT 2.7 % of 32,812 cells
+040   top   clock tree      +0.1   n/r    n/r    n/r      n/r   n/r          ``040-top-clock-tree.rst``         tree built from the sources with the
+                                                                                                                trunk off the clock
+041   flat  final           +50.7  n/r    +4.3   n/r      n/r   n/r          ``041-flat-timing.rst``            flat timing fails on a loaded lane
+                                                                                                                (-827.5 ps), passes as routed
+042   top   sign-off groups +117.6 n/r    +7.1   n/r      105   die 39,863   ``042-top-routed.rst``             clock-pin slew of 78.0 ps and markers
+                                                                                                                at the slice pins left open
+043   top   sign-off groups +142.1 n/r    +9.3   n/r      0     n/r          ``043-top-rebuilt.rst``            markers at the slice pins gone, slew
+                                                                                                                87 ps and flat hold -6.4 ps open
+044   top   GDS             +120.3 n/r    +9.6   n/r      0     n/r          ``044-top-clock-and-hold.rst``     clock buffer at each register-file
+                                                                                                                pin, slew 49.7 ps, flat hold +9.4 ps
+045   slice sign-off        n/r    n/r    n/r    n/r      n/r   n/r          ``045-top-signoff.rst``            rebuilt, SIGNOFF PASS
+045   top   sign-off        +100.9 n/r    +5.4   n/r      0     n/r          ``045-top-signoff.rst``            SIGNOFF PASS after fixes to the merge,
+                                                                                                                resets, abstract and grid
+046   slice views           n/r    n/r    n/r    n/r      n/r   n/r          ``046-slice-views.rst``            views timed on extracted wires, hold
+                                                                                                                optimism at SS from 55.2 to 6.3 ps
+046   top   final           n/r    n/r    n/r    n/r      n/r   n/r          ``046-slice-views.rst``            hold guard at the slices from 33 to
+                                                                                                                15 ps
+047   top   final           +76.7  n/r    +6.0   n/r      0     n/r          ``047-top-grid.rst``               44 M7 straps to a slice pitch, drop
+                                                                                                                1.49 % VDD, straps of 1.088 failed
+                                                                                                                sign-off DRC (114 markers)
+048   slice sign-off        n/r    n/r    n/r    n/r      n/r   n/r          ``048-clean-signoff.rst``          clean checkout, SIGNOFF PASS under
+                                                                                                                the release bars
+048   top   sign-off        +90.1  n/r    +10.1  n/r      0     cell 5,135   ``048-clean-signoff.rst``          clean checkout, SIGNOFF PASS, ECO
+                                                                                                                stage repaired hold, release 1.0
+049   slice sign-off        +12.3  n/r    +10.7  n/r      0     cell 2,192   ``049-spares-and-decap.rst``       31 spare clusters and decap,
+                                                                                                                feedthrough buffers at their pins,
+                                                                                                                figures recorded
+049   top   sign-off        +58.0  n/r    +14.0  n/r      0     cell 5,217   ``049-spares-and-decap.rst``       79 spare clusters and decap, flat
+                                                                                                                port paths judged, figures recorded
+===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
+
+Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
+run's record does not give it, mostly since the run stopped short of that
+stage or judged something else.
+
+WNS is the worst setup slack at SS, and hold the worst hold slack over the
+corners and modes that the record gives. For a run that reached sign-off,
+or the sign-off groups for slack, clocks and electrical rules, both are the
+sign-off command's figures, and otherwise the flow's own at the stage
+reached. In run 001 WNS is synthesis's own estimate against a target of
+1,100 ps, without layout. The level flat is both routed levels timed as one
+design.
+
+Overflow is the total that global routing reports on the saved layout, with
+a layer adjustment of 10 % in run 010 and 25 % in run 012. DRC is the
+router's violation count after detailed routing. The records give sign-off
+DRC as pass or fail, so a marker count from it appears only in a result.
+
+Area is given with its kind: cell (standard-cell area, um2), design (cells
+and macros as the flow reports them, um2), die (die area, um2) or util
+(utilization at placement).

@@ -3,34 +3,34 @@ snoop_slice,bench_ack_latency_cycles,15
 snoop_slice,bench_shared_cycles_per_kcmd,1998
 snoop_slice,bench_shared_line_cycles_per_kcmd,2000
 snoop_slice,bench_spread_cycles_per_kcmd,1000
-snoop_slice,cell_area_um2,2182.14
+snoop_slice,cell_area_um2,2191.75
 snoop_slice,core_area_um2,6778.65
 snoop_slice,die_area_um2,7142.1
 snoop_slice,excepted_endpoints,341
 snoop_slice,exceptions,6
-snoop_slice,hold_slack_ns,0.008906
-snoop_slice,max_delays_ns,2.39152
+snoop_slice,hold_slack_ns,0.010733
+snoop_slice,max_delays_ns,2.36813
 snoop_slice,period_ns,1.2412
-snoop_slice,power_mw,35.6671
-snoop_slice,setup_slack_ns,0.02259
+snoop_slice,power_mw,35.647
+snoop_slice,setup_slack_ns,0.012258
 snoop_slice,slice_aspect_ratio,1.2936
 snoop_slice,synth_cells,9297
 snoop_slice,timed_endpoints,14492
-snoop_slice,wire_length_um,136971
+snoop_slice,wire_length_um,138657
 snoop_top,bench_ack_latency_cycles,15
 snoop_top,bench_shared_cycles_per_kcmd,1998
 snoop_top,bench_shared_line_cycles_per_kcmd,2000
 snoop_top,bench_spread_cycles_per_kcmd,1000
-snoop_top,cell_area_um2,5135.31
+snoop_top,cell_area_um2,5216.96
 snoop_top,core_area_um2,39655.3
 snoop_top,die_area_um2,39862.9
 snoop_top,excepted_endpoints,1294
 snoop_top,exceptions,13
-snoop_top,hold_slack_ns,0.010118
+snoop_top,hold_slack_ns,0.014003
 snoop_top,max_delays_ns,13.2412
 snoop_top,period_ns,1.2412
-snoop_top,power_mw,169.646
-snoop_top,setup_slack_ns,0.090085
-snoop_top,synth_cells,21605
+snoop_top,power_mw,169.524
+snoop_top,setup_slack_ns,0.057997
+snoop_top,synth_cells,21640
 snoop_top,timed_endpoints,24517
-snoop_top,wire_length_um,209318
+snoop_top,wire_length_um,210904
