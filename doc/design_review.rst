@@ -19,11 +19,11 @@ A row is covered when the test that it names exercises the failing case and
 passed in the run given. It is open when no test does, and the status then
 gives the reason. The runs named are the following:
 
-* Run 048, in which a clean checkout of commit ``4465aaa`` was rebuilt to
-  GDS and the whole sign-off runs of both levels ended in SIGNOFF PASS. It
-  ran every testbench run (``+test=NAME``) on the RTL and on the
-  synthesized and routed netlists of both levels, the project's checks of
-  the routed layouts and the hand-off views.
+* Run 049, the whole sign-off run of both levels that recorded the figures
+  of release 1.1 (commit ``163070a``), in which both levels ended in
+  SIGNOFF PASS. It ran every testbench run (``+test=NAME``) on the RTL and
+  on the synthesized and routed netlists of both levels, the project's
+  checks of the routed layouts and the hand-off views.
 * ``make model`` on commit ``0364148``, which ran both protocol models and
   their negative controls with the results of
   *Snoop-invalidate responder: protocol models*, section 4. The models are
@@ -56,7 +56,7 @@ covers it and its status.
      - ``+test=collide``, an update that replaces the entry the kill hits at
        every edge from 3 before to 15 after acceptance, followed by pushes
        of the pages involved. Pipeline model, cover point (a).
-     - covered, run 048 and ``make model``
+     - covered, run 049 and ``make model``
    * - R2
      - The update that gave a TKILL its hit still waits for the write port
        when the write-back clears the entry. It is written afterwards, and
@@ -68,7 +68,7 @@ covers it and its status.
        eight earlier write-backs hold the way-0 port, with the update at
        every edge from 10 before to 4 after that kill. The testbench waits
        for all 32 credits between cases. Messages model, fault 1.
-     - covered, run 048 and ``make model``
+     - covered, run 049 and ``make model``
    * - R3
      - One youngest-match rule over all pending updates lets a younger line
        update in the same page hide a pending translation update, and an
@@ -82,7 +82,7 @@ covers it and its status.
        three consecutive edges, the first at every edge from 5 before to 1
        after the kill, with and without write-backs on both ways ahead of
        it. Pipeline model.
-     - covered, run 048 and ``make model``
+     - covered, run 049 and ``make model``
    * - R4
      - Probes to one line each wait for the write-back before them, so the
        slice reads every five cycles and 1000 such commands take about 5000
@@ -95,7 +95,7 @@ covers it and its status.
        to the eight lines of its set (``shared_line_cycles_per_kcmd``).
        ``+test=collide`` checks the forwarded words with probes to one line
        set at every spacing from 1 to 6. Pipeline model, cover point (b).
-     - covered, run 048 and ``make model``, with 2000 cycles for 1000
+     - covered, run 049 and ``make model``, with 2000 cycles for 1000
        commands. Only 16 of the 501 timed commands write back, so the
        forwarding of a write-back in every probe is checked for its
        results, not its rate.
@@ -113,7 +113,7 @@ covers it and its status.
        after an odd number of transfers. An AHB transfer starts in the first
        ``hclk`` cycle after each release, and the registers are read back
        afterwards.
-     - covered, run 048
+     - covered, run 049
    * - R6
      - The link reset falls while ``cmd_valid`` is high, and the registered
        ``cmd_ready`` still reads 1 at the next edge. The command is taken as
@@ -128,7 +128,7 @@ covers it and its status.
        The same run asserts both resets in shift mode between edges and
        checks the outputs at once. The four-state reset test
        (``make xprop``) shows only that the outputs are known after reset.
-     - covered, run 048
+     - covered, run 049
    * - R7
      - The fabric's M6 band covered only the slices and channels, and the
        top region's 89.6 um macro column pushed top nets onto M6 at band
@@ -141,7 +141,7 @@ covers it and its status.
        ``band_m6_free`` over the whole die and ``pins_outside_bands``. For
        the top's LEF view, a count by hand of its M6 obstructions that
        overlap the band.
-     - covered for both layouts and the top's LEF view, run 048 (0 M6
+     - covered for both layouts and the top's LEF view, run 049 (0 M6
        shapes and 0 M6 obstructions in the band,
        *Snoop-invalidate responder: integration notes*, section 8).
    * - R8
@@ -159,9 +159,9 @@ covers it and its status.
      - Sign-off timing of the slice against its per-lane budgets and
        feedthrough bounds, and flat timing of both routed levels per slice
        and bus (``make flat-timing``)
-     - covered, run 048. The slice meets setup by 22.6 ps at SS, its worst
-       end being a response feedthrough, and every bus to and from every
-       slice has positive flat slack
+     - covered, run 049. The slice meets setup by 12.3 ps at SS, its worst
+       end being a command feedthrough, and every bus to and from every
+       slice has at least 200 ps of flat setup slack
        (*Snoop-invalidate responder: bus plan*, section 6).
    * - R9
      - A single column of four way macros puts two of them under the M6-free
@@ -173,7 +173,7 @@ covers it and its status.
        (*Snoop-invalidate responder: floorplan*, section 8.2).
      - Static IR drop of the slice in its sign-off, at the stated 2.0 mW per
        way and the workload's activity
-     - covered, run 048, with 0.58 % on VDD and 0.60 % on VSS. An
+     - covered, run 049, with 0.58 % on VDD and 0.60 % on VSS. An
        estimate, because the ways' power is the stated one.
    * - C1
      - Under the first fix of R1, the older update that gave a TKILL its hit
@@ -187,7 +187,7 @@ covers it and its status.
        (interface specification, sections 6.2 and 6.3).
      - ``+test=collide``, the kill and update case of R1 at every offset.
        Pipeline model, cover point (a) and fault 1.
-     - covered, run 048 and ``make model``
+     - covered, run 049 and ``make model``
    * - C2
      - Slice reads at edges 6, 8 and 10 met an older probe's write-back at
        edge 10 on the same port. Moving the write-back to free the port broke
@@ -200,7 +200,7 @@ covers it and its status.
      - ``+test=collide``, three probes to one line two edges apart and two
        kills four edges apart. ``+test=shared`` with its one-line stream.
        Pipeline model, faults 2 and 3.
-     - covered, run 048 and ``make model``
+     - covered, run 049 and ``make model``
    * - C3
      - A pending-table match one edge before the reconcile gave each command
        two ordering points, so a translation update and a line update in
@@ -212,4 +212,4 @@ covers it and its status.
      - ``+test=collide``, a translation and a line update of one page on
        consecutive edges at every offset from 3 before to 15 after the
        kill, and while the kill is held or stalled. Pipeline model, fault 4.
-     - covered, run 048 and ``make model``
+     - covered, run 049 and ``make model``

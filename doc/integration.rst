@@ -19,17 +19,17 @@ of its link.
 
 The ports, formats, registers and ordering rules are given in
 *Snoop-invalidate responder: interface*. Figures in these notes come from
-run 048, unless another run is named. In that run a clean checkout of
-commit ``4465aaa`` was rebuilt to GDS, and the whole sign-off runs of the
-slice and of the top both ended in SIGNOFF PASS. Figures that rest on the
-macros' typical-only timing views, their stated power or their empty GDS
-are marked as estimates.
+run 049, the whole sign-off run of both levels that recorded the figures of
+release 1.1 (commit ``163070a``), unless another run is named. Both levels
+ended in SIGNOFF PASS in that run, and all of the project's own checks
+passed. Figures that rest on the macros' typical-only timing views, their
+stated power or their empty GDS are marked as estimates.
 
 2 Outline and pins
 ==================
 
 The block is a rectangle with its origin at the lower left corner. Its
-outline in run 048 is given below.
+outline in run 049 is given below.
 
 =================== ======================= ======================================
 Item                Value                   Note
@@ -40,15 +40,15 @@ supply layers       M8 and M9               supply pins on M9
 =================== ======================= ======================================
 
 The signal pins are grouped by edge as listed below, from the LEF written
-from the routed top of run 048. No pin lies in the reserved M6 band of
+from the routed top of run 049. No pin lies in the reserved M6 band of
 section 8.
 
 ======= ======= ======================================================= =================== ======
 Edge    Layer   Ports                                                   Range (um)          Pins
 ======= ======= ======================================================= =================== ======
 west    M4      ``clk``, ``rst_n``                                      y 3.2 to 3.4        2
-west    M4      ``ack_valid``, ``ack_ready``, ``ack_data[31:0]``        y 5.1 to 17.6       34
-west    M4      ``cmd_valid``, ``cmd_ready``, ``cmd_data[95:0]``        y 64.7 to 89.4      98
+west    M4      ``ack_valid``, ``ack_ready``, ``ack_data[31:0]``        y 5.1 to 18.8       34
+west    M4      ``cmd_valid``, ``cmd_ready``, ``cmd_data[95:0]``        y 64.7 to 83.3      98
 north   M5      ``upd_valid``, ``upd_data[79:0]``, ``upd_credit``       x 2.1 to 45.7       82
 north   M5      ``hclk``, ``hresetn``, the ``ahb_`` ports,              x 45.8 to 89.4      92
                 ``test_mode``, ``scan_en``, ``scan_in[4:0]``
@@ -97,8 +97,8 @@ characterized, so every figure in this table is an estimate.
 ================================================ ============ =========================================
 Item                                             Value        Basis
 ================================================ ============ =========================================
-block, sustained workload at TT                  169.6 mW     run 048, each slice at its own figure
-one slice, sustained workload at TT              35.7 mW      run 048
+block, sustained workload at TT                  169.5 mW     run 049, each slice at its own figure
+one slice, sustained workload at TT              35.6 mW      run 049
 single-port 128x64 macro (32 in the slices)      2.0 mW each  specification
 1R1W 64x64 and 128x64 macros (3 at the top)      2.5 mW each  specification
 ================================================ ============ =========================================
@@ -112,20 +112,20 @@ belongs to the chip. The top's share covers the bumps, the M9 and M8 mesh,
 the M7 straps and the top region and channels. The slice's share covers its
 M6 straps down to the cell rails and way macro pins.
 
-The shares and the drops measured in run 048 are listed below. They are
+The shares and the drops measured in run 049 are listed below. They are
 estimates, because the macro powers are the stated ones.
 
 =============== ======== ================== ================== ===========================
 Level           Share    VDD                VSS                Worst point
 =============== ======== ================== ================== ===========================
-top             1.75 %   1.488 % (10.4 mV)  1.146 % (8.02 mV)  VDD at slice 3, where its
+top             1.75 %   1.487 % (10.4 mV)  1.141 % (7.99 mV)  VDD at slice 3, where its
                                                                supply enters the top grid,
                                                                VSS at translation way 1
 slice           0.75 %   0.576 % (4.03 mV)  0.595 % (4.17 mV)  way macros 1 and 2
 both levels     2.50 %   2.06 %             1.74 %             sum of the two rows above
 =============== ======== ================== ================== ===========================
 
-The top keeps 1.8 mV of its 12.25 mV share on VDD and 4.2 mV on VSS. A
+The top keeps 1.8 mV of its 12.25 mV share on VDD and 4.3 mV on VSS. A
 change to the bump pattern, the pad size or the slices' power still needs
 the drop check again. The two levels were analysed separately and their
 drops added, and the grid was not solved as one.
@@ -150,13 +150,13 @@ test         both pins    100 MHz      10 ns      37 ps        8 ps         shif
 
 The block builds its clock trees from the pins, and its Liberty views carry
 the insertion delay. The mean clock arrival at the top's registers in run
-048 is listed below. The port budgets of section 9 count from it.
+049 is listed below. The port budgets of section 9 count from it.
 
 ============ ============ ============ ============
 Clock        SS           TT           FF
 ============ ============ ============ ============
-``clk``      255.6 ps     181.6 ps     141.6 ps
-``hclk``     63.8 ps      46.3 ps      36.3 ps
+``clk``      257.4 ps     183.0 ps     142.6 ps
+``hclk``     64.1 ps      46.6 ps      36.6 ps
 ============ ============ ============ ============
 
 6 Resets
@@ -192,7 +192,7 @@ with ERROR. Updates sent during that time are ignored and set no flag.
 
 In shift mode the chip drives ``test_mode`` and ``scan_en`` to 1 and the
 100 MHz test clock on both clock pins. In function mode both test inputs
-must be 0. The chains of run 048 are listed below. Each segment passes
+must be 0. The chains of run 049 are listed below. Each segment passes
 its data unchanged, so no chain inverts.
 
 ======= ================== ================== ======= ======== ===================================
@@ -207,7 +207,8 @@ Chain   In                 Out                Domain  Length   Segments
 
 In shift mode every port takes 2.0 ns of the 10 ns period outside the
 block. The chains were flushed in a simulation of the routed netlists of
-both levels without cell delays, with one seed (run 048). No test patterns
+both levels without cell delays, with one seed (run 049). The spare flops
+of section 11 have their clocks tied and lie on no chain. No test patterns
 are delivered.
 
 8 Routing over the block
@@ -219,11 +220,11 @@ levels, over the whole width. The block itself keeps M6 out of y 32.000 to
 64.120 um, the band rounded out to whole tracks. The fabric can use every M6
 track in the band for its east-west routes. Every other layer over the block
 belongs to the block. The floorplan check of both routed levels found no M6
-shape in the band (run 048).
+shape in the band (run 049).
 
 The LEF view written from the routed top leaves the band open. Its M6
 obstructions end at y = 31.968 um and start again at y = 64.160 um, and
-none of the 757 lies in the band (run 048). The chip can therefore route
+none of the 777 lies in the band (run 049). The chip can therefore route
 the fabric over the block from the view as delivered.
 
 The block also keeps an M6 band of its own along the south edge (y from 1.0
@@ -271,24 +272,37 @@ budgets are internal to the block and are given in
 *Snoop-invalidate responder: budgets*.
 
 At both levels an ECO stage between routing and the final stage repairs
-the timing that routing leaves short. In run 048 the top's ECO stage
-repaired hold at FF, by the flow's own timing from -0.9 to +13.8 ps in
-function mode and from -2.5 to +11.1 ps in shift mode, with 584 cells
-changed. The slice's ECO stage made no change.
+the timing that routing leaves short. In run 049 the top's ECO stage
+repaired hold in shift mode in one round, by the flow's own timing from
+-76.7 to +49.7 ps at SS and from -58.9 to +16.0 ps at FF, with 509 cells
+changed. Hold at FF in function mode rose from +5.1 to +13.9 ps in the
+same round. The slice's ECO stage made no change.
 
-The worst slacks of run 048 are listed below.
+The worst slacks of run 049 are listed below. The sign-off rows time the
+top with the slices as their views. The flat rows come from flat timing of
+both routed levels (``make flat-timing``), which counts the port budgets
+from the register nearest the mean clock arrival at the top's own
+registers and judges every path. The flat figures are those of function
+mode, and shift mode reads the same or more.
 
 =========================================== ============ ===========================================
 Check                                       Slack        Worst end
 =========================================== ============ ===========================================
-setup at SS, any path                       +90.1 ps     ``upd_data[0]`` into the pending table
-output setup at SS                          +92.9 ps     ``scan_out[4]``, from its lockup latch
-input hold at SS                            +39.9 ps     ``ahb_hwdata[27]``
-output hold at FF                           +58.5 ps     ``ack_data[8]``
-hold at FF, function mode                   +13.8 ps     ``ahb_hwdata[9]`` into the AHB write data
-hold at FF, shift mode                      +10.1 ps     AHB write data into the error status
-flat setup at SS, both levels               +93.9 ps     between registers of top and slices
-flat hold at FF, both levels                +9.4 ps      between registers of top and slices
+setup at SS, any path                       +58.0 ps     ``u_steer`` credit count of slice 0, from
+                                                         the pending table's order head
+output setup at SS                          +93.3 ps     ``scan_out[4]``, from its lockup latch
+input hold at SS                            +39.2 ps     ``ahb_hwdata[13]``
+output hold at FF                           +56.9 ps     ``ack_data[28]``
+hold at FF, function mode                   +14.0 ps     ``ahb_hwdata[13]`` into the AHB write data
+hold at FF, shift mode                      +15.9 ps     scan path between two of the steering's
+                                                         launch registers
+flat setup at SS, between registers         +42.0 ps     the path of the first row
+flat hold at FF, between registers          +11.7 ps     within the probe queue of each slice
+flat setup at SS, from input ports          +58.3 ps     ``ack_ready`` into the reorder buffer
+                                                         macro, an estimate
+flat hold at FF, from input ports           +13.8 ps     ``ahb_haddr[10]``
+flat setup at SS, to output ports           +84.7 ps     ``scan_out[4]``, from its lockup latch
+flat hold at FF, to output ports            +43.9 ps     ``ack_data[28]``
 =========================================== ============ ===========================================
 
 10 Hand-off views
@@ -336,7 +350,7 @@ of its obstructions and closes M1 to M3 and V1 to V4 whole, so that the top
 connects only at the pins. The Liberty views cover function mode only.
 Every arc in them that passes a macro is an estimate. The kit has no GDS for
 the way and register file macros, so the GDS needs their layouts from their
-supplier before chip DRC and LVS. The block's own DRC and LVS in run 048
+supplier before chip DRC and LVS. The block's own DRC and LVS in run 049
 took the macros as black boxes. In the same run each standalone SDC, read
 back on the routed layout at SS, gave the worst setup and hold of the
 project's constraints and the same delay at every port.
@@ -358,15 +372,15 @@ views and once flat, and compares the worst hold at each of the 1,664 slice
 inputs. Paths from and to the block's ports are left out, because their
 budgets count from the mean clock arrival, which the slices' registers move
 in flat timing. The largest amounts by which the views read hold better in
-run 048 are listed below.
+run 049 are listed below.
 
 ============ ============ =============== ================================
 Mode         Corner       View better by  Slice input
 ============ ============ =============== ================================
-function     SS           6.2 ps          ``u_slice0/west_cmd_in[43]``
-function     FF           3.9 ps          ``u_slice0/west_cmd_in[43]``
-shift        SS           6.2 ps          ``u_slice0/west_cmd_in[43]``
-shift        FF           3.9 ps          ``u_slice0/west_cmd_in[43]``
+function     SS           6.5 ps          ``u_slice0/west_cmd_in[69]``
+function     FF           3.9 ps          ``u_slice0/west_cmd_in[69]``
+shift        SS           6.5 ps          ``u_slice0/west_cmd_in[69]``
+shift        FF           3.9 ps          ``u_slice0/west_cmd_in[69]``
 ============ ============ =============== ================================
 
 The residual lies within the 8 ps hold uncertainty, so a slice timed by its

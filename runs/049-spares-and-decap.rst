@@ -133,12 +133,18 @@ sign-off command counts them. The logic cells of the whole block (four
 slices and the top, without spares, fill, taps and decap) are 82 % of the
 requirements' estimate of about 102,000 placed cells.
 
-The top's setup slack fell by 32 ps and flat setup between registers by
-52 ps. The worst flat path and the bus paths through the slices are longer
-because each feedthrough's buffer now stands at the west edge of the logic
-area and drives the whole width of the slice, where the placer had put it
-midway (section 3). Every bus keeps at least 200 ps of setup slack, and
-the worst path between registers keeps 42 ps.
+The top's setup slack fell by 32 ps. In release 1.0 its worst setup path
+came from the input port ``upd_data[0]`` (+90.1 ps). It is now a path
+between registers of the top, from ``u_pending_table.order_head_q[4]`` to
+``u_steer.credit_count_q[0][4]`` through 26 cells of the credit count
+(+58.0 ps), whose launching register is clocked 48 ps after the capturing
+one. The same path is the worst of flat timing between registers (+42.0
+ps). Placement had left the same slack as in release 1.0 (94.6 against
+96.4 ps), so the loss comes with the new clock tree, which was not
+examined further. The buses through the slices lost 70 to 120 ps of setup
+at their far ends, because each feedthrough's buffer now stands at the
+west edge of the logic area and drives the whole width of the slice
+(section 3), and every bus keeps at least 200 ps.
 
 The top's routed stage read -76.7 ps of shift hold at SS and -58.9 ps at
 FF on its own extraction, where its placement stage had met shift hold
