@@ -58,6 +58,10 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
                                                                                                                 figures recorded
 049   top   sign-off        +58.0  n/r    +14.0  n/r      0     cell 5,217   ``049-spares-and-decap.rst``       79 spare clusters and decap, flat
                                                                                                                 port paths judged, figures recorded
+050   slice sign-off        +12.3  n/r    +10.7  n/r      0     cell 2,192   ``050-release-1.1.rst``            clean checkout, one call, SIGNOFF
+                                                                                                                PASS under the release bars
+050   top   sign-off        +58.0  n/r    +14.0  n/r      0     cell 5,217   ``050-release-1.1.rst``            clean checkout, one call, SIGNOFF
+                                                                                                                PASS under the release bars, release 1.1
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
