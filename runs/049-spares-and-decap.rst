@@ -85,6 +85,15 @@ makes hold fail below 20 ps, it ended:
 An unchanged database is copied with the time of writing, so make runs the
 stage again only when its inputs change.
 
+Flat timing now counts the port budgets from the register nearest the
+mean clock arrival over the top's own registers, one corner a session, as
+the top's sign-off does with the slices as views, and judges every path
+from an input port and to an output port. On the databases of run 048,
+with the old reference over both levels' registers, it failed as before
+(``to output ports ... -4.3 ps`` at FF, ``FLAT TIMING FAIL: 1 figures
+missed``), and with one update input made 1200 ps late it failed on that
+port (``from input ports -211.2 ps``). A missing SPEF fails every figure.
+
 5 Figures
 =========
 
