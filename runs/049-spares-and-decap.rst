@@ -70,8 +70,8 @@ legalizing (135 buffers), which puts them back at the edge of the logic
 area, 23 um from the pin, as in release 1.0. The worst residual is then
 6.5 ps at SS and 3.9 ps at FF.
 
-4 ECO stage
-===========
+4 ECO stage and flat timing
+===========================
 
 An ECO stage that still fails after its two rounds now ends in an error
 and leaves no database for the next stage, only ``6_eco_failed.odb`` to
