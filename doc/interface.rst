@@ -211,8 +211,8 @@ the command's. A way with an uncorrectable error never hits. If more than
 one way hits, the lowest-numbered one is reported.
 
 The new state of a hit line is given below. A new state equal to the old
-one writes nothing. A written word carries the corrected tag and context
-and fresh check bits.
+one writes nothing, unless the probe scrubs the line (section 11). A
+written word carries the corrected tag and context and fresh check bits.
 
 ========== ============ ============
 Command    Old state    New state
@@ -350,7 +350,7 @@ ignore writes, with an OKAY response.
 ========= ============= ====== ===========================================================
 Address   Name          Access Fields
 ========= ============= ====== ===========================================================
-0x000     ID            RO     [31:16] 0x534E, [15:8] 0x01, [7:0] PROBE_DEPTH
+0x000     ID            RO     [31:16] 0x534E, [15:8] revision 0x02, [7:0] PROBE_DEPTH
 0x004     STATUS        RO     [0] ready: initialization finished, commands accepted
 0x008     ERR_STATUS    W1C    [0] update_dropped, [1] bad_command, [2] corrected,
                                [3] uncorrectable
@@ -422,3 +422,54 @@ domain's flops and crosses the slices without flops. Each slice's part of a
 chain ends in a lockup latch. The flops of a chain are stitched by the
 layout flow. A chain shifts one bit per test clock, and the scan report of
 each level gives its length and the places where it inverts.
+
+11 Engineering change 1
+=======================
+
+Engineering change 1 is brought by release 1.2 as a metal-only change of
+release 1.1. It adds a line scrub to every slice and raises the revision
+in ``ID`` from 0x01 to 0x02. Everything else seen at the ports and
+registers is unchanged.
+
+11.1 Line scrub on correction
+-----------------------------
+
+A CPUSH that hits a line in state S leaves its state unchanged, so in
+release 1.1 it writes nothing. A single error in the hit way is corrected
+for the compare but stays in the macro, and a second error in that word
+later makes it uncorrectable. From release 1.2 on, a probe scrubs its hit
+line when the hit way is also the way that the probe logs for its errors,
+which is the lowest-numbered way with an error (section 8). The hit way
+then holds a corrected single error, because a way with an uncorrectable
+error never hits. A probe that finds no error never scrubs, so a clean
+hit in way 0 writes nothing.
+
+A scrubbing probe writes the hit way back in its own write cycle, as a
+state change does (section 7), with the corrected tag and context, the
+unchanged state and fresh check bits. When the probe also changes the
+state, the single write carries the new state. A probe of the same line
+one or two read cycles later takes the scrubbed word in place of the word
+read, as it takes a written state, and reports no error for that way. A
+later probe reads the scrubbed word from the macro.
+
+The following cases are not scrubbed, and keep the error in the macro
+until a write to that way:
+
+- a corrected error in a way that does not hit,
+- a corrected error in the hit way when a lower-numbered way also has an
+  error (corrected or uncorrectable), since that lower way is logged.
+
+A line update of the same set after a scrub is written after it, because
+write-backs keep probe order (section 7), so the later one of the two
+words stays in the macro.
+
+The scrub changes no status, response field, latency, throughput or
+credit. ``corrected`` and ``uncorrectable`` in the acknowledgment, and
+``ERR_STATUS`` and ``ERR_LOG``, report what the probe read, as before.
+
+11.2 Revision
+-------------
+
+``ID`` bits 15:8 read 0x02 from release 1.2 on, and 0x01 in releases 1.0
+and 1.1. The other fields of ``ID`` are unchanged.
+
