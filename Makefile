@@ -214,3 +214,6 @@ test:
 	test $$failed -eq 0
 
 ci: test
+
+# Engineering change 1 on release 1.1
+include eco/eco.mk
