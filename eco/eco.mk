@@ -75,6 +75,8 @@ $(ECO_DIR)/$(1)/layout/final.odb $(ECO_DIR)/$(1)/layout/final.def \
 $(ECO_DIR)/$(1)/layout/final.v $(ECO_DIR)/$(1)/layout/final.spef &: \
     eco/eco_stage.tcl eco/$(1)_patch.txt build/$(1)/layout/final.odb build/$(1)/layout/final.spef $(2)
 	@mkdir -p $(ECO_DIR)/$(1)/layout
+	@# The top's settings read the outline that its floorplan derived
+	if [ -f build/$(1)/layout/outline.tcl ]; then cp build/$(1)/layout/outline.tcl $(ECO_DIR)/$(1)/layout/; fi
 	ECO_LEVEL=$(1) ECO_BASE=build/$(1)/layout ECO_PATCH=eco/$(1)_patch.txt \
 	  FLOW_LAYOUT_DIR=$(ECO_DIR)/$(1)/layout $(3) $$(LAYOUT) eco/eco_stage.tcl \
 	  > $(ECO_DIR)/$(1)/layout/eco.log 2>&1 || { tail -n 30 $(ECO_DIR)/$(1)/layout/eco.log; exit 1; }
@@ -155,6 +157,39 @@ eco-signoff-snoop_top: eco-signoff-snoop_slice $(ECO_TOP)/final.def $(ECO_TOP)/s
 eco-bench: $(ECO_SRC)/.patched
 	signoff run -j 4 signoff/snoop_slice_eco.toml --only lock,design,bench
 	signoff run -j 4 signoff/snoop_top_eco.toml --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Patched bench on the release 1.1 RTL
+# ----------------------------------------------------------------------------
+
+ECO_BENCH_TESTS := revision scrub_push scrub_lower scrub_clean scrub_update scrub_kill change_1
+ECO_BENCH_FILES := $(ECO_SRC)/tb/snoop_ref_pkg.sv $(ECO_SRC)/tb/snoop_tb.sv
+ECO_BENCH_DIR   := $(ECO_DIR)/bench_on_base
+
+.PHONY: eco-bench-base
+
+# Every new test must end in a BENCH FAIL line of its own on the base RTL.
+# A pass means that the test does not tell the releases apart, and a run
+# with neither verdict did not start or crashed, so both fail the target.
+eco-bench-base: $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_BENCH_DIR)
+	@failed=0; \
+	for test in $(ECO_BENCH_TESTS); do \
+	  log=$(ECO_BENCH_DIR)/$$test.log; \
+	  $(SIMULATE) $(RTL_snoop_top) $(MACRO_MODELS) $(KIT_CELL_MODELS) $(ECO_BENCH_FILES) \
+	    --top snoop_tb --seed 1 +test=$$test > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then \
+	    echo "FAIL $$test passes on the base RTL"; \
+	    failed=1; \
+	  elif grep -q '^BENCH FAIL' $$log; then \
+	    echo "$$test: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	  else \
+	    echo "FAIL $$test did not run to a verdict (see $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ECO BENCH BASE FAIL"; exit 1; fi; \
+	echo "ECO BENCH BASE PASS: $(words $(ECO_BENCH_TESTS)) tests fail on the base RTL"
 
 # ----------------------------------------------------------------------------
 # Own checks of the patched levels
