@@ -213,3 +213,115 @@ covers it and its status.
        consecutive edges at every offset from 3 before to 15 after the
        kill, and while the kill is held or stalled. Pipeline model, fault 4.
      - covered, run 049 and ``make model``
+
+2 Engineering change 1
+======================
+
+The plan of engineering change 1 (interface specification, section 11) was
+reviewed against the interface document, the slice pipeline, the spare
+clusters and the frozen-layout check before the change was made. The
+review showed five faults (R10 to R14), each fixed in the plan. Three
+further risks of the change (E1 to E3) are listed with the test that
+covers them. The runs named are run 051, the whole sign-off of both ECO
+configurations that recorded the figures of release 1.2, and run 052, the
+release run from a fresh clone (``runs/``).
+
+The table gives each case with its severity, its fix, the test that covers
+it and its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 26 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Status
+   * - R10
+     - A scrub condition taken from the hit select at edge 9 adds a way
+       compare built from spares up to 13 um away behind the eight tag
+       compares, where the slice has 12.3 ps of setup. The logged way reads
+       0 when no way has an error, so every clean hit in way 0 would write.
+     - serious
+     - The scrub is computed from the registered hit, hit way, error way and
+       error flags in the cycle after the compare, and needs a logged
+       corrected error. It joins the write-back enable and the forwarding
+       select.
+     - ``+test=scrub_clean``, clean hits in way 0 that must write nothing.
+       The slack of the forwarding select before and after the patch, in
+       the ECO stage's report.
+     - covered, run 051. The forwarding select keeps 86.9 ps of setup at
+       SS (302.8 ps before), and the slice's worst setup stays 12.3 ps.
+   * - R11
+     - Two builds of release 1.1 from one commit write different GDS
+       headers, so a digest cannot show that the rebuilt base is release
+       1.1.
+     - serious
+     - A layout XOR of each level's rebuilt GDS against a build of
+       ``163070a`` in a fresh clone, with the base sign-off figures equal to
+       run 050's.
+     - ``make eco-base-xor``
+     - covered, run 052
+   * - R12
+     - An edit in place to the bench, a model, a check script or a base
+       sign-off configuration would pass a diff limited to RTL, constraints,
+       flow and tools. The spare check fails a used spare, so counting used
+       spares would mean editing it.
+     - serious
+     - The diff from ``163070a`` touches only the ECO's files, the
+       documents and the run records, and the ECO'd levels have a spare
+       check of their own that reads the patch's list of used spares. The
+       base spare check runs unchanged on the base.
+     - ``make eco-base-diff`` and ``make eco-check-spares``, both seen to
+       fail on bad inputs
+     - covered, run 052
+   * - R13
+     - A spare flop beside the correction registers joins the correction
+       stage's gated clock, loads only at correction edges and holds the
+       wrong probe's value. It has no reset and only QN, and a new chain
+       member changes the chains of all four slices.
+     - serious
+     - The change needs no flop. If one is ever needed, it is clocked like
+       the stage whose value it holds, ``clock_tree`` stays kept with that
+       flop excepted by name, and the scan description changes with the
+       chain.
+     - The frozen check's ``clock_tree`` item in both ECO configurations
+     - covered, run 051, with no cell added and no exception
+   * - R14
+     - Fill closes every free stretch of the rows after routing, so a new
+       cell removes fill, and a frozen placement that keeps every start cell
+       fails.
+     - moderate
+     - A placement ECO, only as the fallback, keeps ``placement`` with the
+       removed fill excepted by pattern and reason and drops
+       ``base_layers``.
+     - Only if the fallback is taken
+     - not needed: both levels were patched from spares alone
+   * - E1
+     - A probe one or two read cycles behind a scrub reads the stale word
+       from the macro and reports the corrected error again.
+     - moderate
+     - The scrub joins the forwarding select, so the probe behind takes the
+       scrubbed word and reports no error for that way.
+     - ``+test=scrub_push``, probes of a line with a single error at gaps of
+       one, two and more read cycles, in every slice
+     - covered, run 051
+   * - E2
+     - A line update of the same set right after a scrub is overwritten by
+       the scrub's write-back.
+     - moderate
+     - Write-backs keep probe order, so the later update is written last.
+     - ``+test=scrub_update``, an update of the same way and of another way
+       at each offset after the scrubbing push
+     - covered, run 051
+   * - E3
+     - The router, rerouting the touched nets, draws M6 in the reserved
+       fabric band.
+     - moderate
+     - The ECO routes with the routing obstructions of the floorplan, which
+       hold both M6 bands.
+     - ``make eco-check-routed`` (``band_m6_free``) on both patched layouts
+     - covered, run 051
+

@@ -77,7 +77,8 @@ Edge   Level   Stage
 7      slice   raw words registered
 8      slice   eight words corrected
 9      slice   eight compares, hit select, next state
-10     slice   response launch register, write-back word
+10     slice   response launch register, write-back word and enable, the
+               enable taking the scrub of engineering change 1
 11     slice   write-back (write slot); top response station
 12     top     response register, completion array written
 13     top     acknowledgment register
@@ -556,6 +557,23 @@ the frozen RTL, with spare clusters and decap in both levels for later
 metal-only changes (*Snoop-invalidate responder: floorplan*, section 12),
 so the sign-off command's equivalence checks still compare the routed
 netlists with the frozen RTL. Release 1.0 is rebuilt from its own commit.
+
+Release 1.2 brings engineering change 1 (interface specification,
+section 11) as the first change after tape-out, made on release 1.1 in the
+metal layers alone. The frozen RTL, bench and scripts stay as they are, so
+make rebuilds release 1.1's databases unchanged. The RTL, reference model
+and bench changes are a patch in ``eco/`` that make applies to a copy under
+``build/eco/src``. A scripted ECO stage in ``eco/`` reads each level's
+rebuilt final database and applies a gate-level patch built from spare
+gates and tie cells of the nearest clusters, routes the changed nets
+incrementally within the level's layers and writes the patched database
+under ``build/eco``. Each level's change has a sign-off configuration of
+its own (``signoff/snoop_slice_eco.toml`` and
+``signoff/snoop_top_eco.toml``) with the same locked limits and a frozen
+table that keeps ports, clock tree, placement, base layers, pins, pin order
+and outline of release 1.1, with no cell added, removed, resized or moved.
+The patched slice serves all four places, and the top takes its views, LEF
+and GDS.
 
 The design is signed off when both levels report SIGNOFF PASS and the own
 checks pass. Until then each miss stands in ``signoff/pending`` with its
