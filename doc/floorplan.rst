@@ -707,3 +707,45 @@ utilization at placement         52.4 %             (no target)
 decap cells                      1,165              4,820
 decap area                       138.0 um2          664.9 um2
 ================================ ================== ==================
+
+12.4 Spares used by engineering change 1
+----------------------------------------
+
+Release 1.2 builds engineering change 1 from spares (interface
+specification, section 11). The ECO stage reports the clusters and gates
+used, the ties cut and the nets rerouted in ``build/eco/LEVEL/layout/eco.rpt``.
+
+The slice's scrub condition needs the registered hit, hit way, error way
+and error flag of the correction stage, whose registers stand at x = 26 to
+30 um and y = 70 to 83 um. The two nearest clusters, ``spare_011`` and
+``spare_014``, give the 3-bit way compare (two XOR2, two INV and the AO22
+as an XNOR), the hit with a corrected error (NOR2 of the inverted
+outputs), the match (NOR2, NAND2) and the write-back enable
+(OAI22 with one input left on its tie, and an INV). The top's revision
+uses ``spare_070``, beside the read-data gates of ID bits 8 and 9: an INV
+whose input stays tied gives a constant 1, and an OAI22 with an INV adds
+the ID select to bit 9.
+
+The base spare check (``make check-spares``) runs unchanged on release
+1.1's rebuilt levels. The patched levels have a check of their own,
+``eco/check_spares_eco.tcl`` (``make eco-check-spares``), which reads the
+patch's list of used spares, holds every other spare to the base rules
+(tied inputs, open outputs, tied flop clock, dont_touch, RVT, place) and
+requires each used spare to have lost the ties of exactly the inputs that
+the patch names. It was seen to fail on a patched layout checked against
+a patch list with a used gate left out, and on the base layout checked
+against the patch list (run 051).
+
+The table gives the figures of the patched levels (run 051).
+
+================================ ================== ==================
+Figure                           Slice              Top
+================================ ================== ==================
+clusters used                    2 (011, 014)       1 (070)
+spare gates used                 10                 3
+spare inputs cut from ties       20                 4
+area of the used spares          1.0 um2 (0.044 %)  0.3 um2 (0.005 %)
+spare area left                  38.8 um2 (1.77 %)  101.1 um2 (1.94 %)
+clusters untouched               29 of 31           78 of 79
+spare flops used                 none               none
+================================ ================== ==================

@@ -420,3 +420,66 @@ The routed netlists keep the spares, so a chip-level equivalence check
 must expect unloaded cells and one register per cluster with a tied clock
 in each level. The decap has no signal pins. Its effect on supply noise is
 not measured, because no dynamic drop analysis runs on this machine.
+
+12 Release 1.2: engineering change 1
+====================================
+
+12.1 What changes for the chip
+------------------------------
+
+Release 1.2 carries engineering change 1 (interface specification,
+section 11): a line scrub on correction in every slice and revision 0x02
+in the ID register. Ports, pins, outline, supplies, clocks, resets, scan
+chains, port budgets, latency, throughput and credits are those of release
+1.1. Software tells the releases apart by the ID register's field [15:8].
+
+The change is made in the metal layers alone on release 1.1's routed
+databases, from spare gates and tie cells of the clusters of section 11.
+No cell of release 1.1 is added, removed, resized or moved, and the base
+layers of both levels are release 1.1's, as the sign-off command's frozen
+check of each level shows (run 051). A chip that has taped out release
+1.1 takes release 1.2 with new masks for the metal and via layers only.
+
+=============================== ============================= ==============================
+Item                            Slice (each of four)          Top
+=============================== ============================= ==============================
+spare clusters used             ``spare_011``, ``spare_014``  ``spare_070``
+spare gates used                10: two XOR2, three INV,      3: OAI22 and two INV
+                                AO22, two NOR2, NAND2, OAI22
+spare inputs cut from ties      20                            4
+nets rerouted (ECO stage)       23, 197.4 um                  8, 25.3 um
+nets rerouted (frozen check)    65                            8
+cells added, removed, resized,  0                             0
+moved
+spare flops used                none                          none
+spare share left                1.77 % of the cell area,      1.94 % of the cell area,
+                                29 of 31 clusters untouched   78 of 79 clusters untouched
+=============================== ============================= ==============================
+
+The ECO stage counts the nets it routes again, and the frozen check every
+net whose wires differ from the base, which includes neighbours that the
+router moved aside. In the slice the change is the same in all four
+instances, because they are one master.
+
+12.2 Hand-off views of release 1.2
+----------------------------------
+
+``make eco-views`` writes the views of both patched levels to
+``build/eco/views/snoop_top/`` and ``build/eco/views/snoop_slice/``, the
+same files as section 10.1, with ``build/eco/views/MANIFEST``. The slice's
+timing views are written from its patched database one session a corner,
+and the top's from the patched top with those views. Each standalone SDC
+is read back on the patched layout at SS beside the project's constraints.
+These are the views handed off for release 1.2. ``make views`` still
+writes release 1.1's views of the rebuilt base to ``build/views/``, which
+serve only the comparison.
+
+In run 051 each standalone SDC of the patched levels, read back at SS,
+gave the worst setup and hold of the project's constraints (slice +10.3
+and +36.6 ps in function mode, top +44.9 and +40.4 ps), and the patched
+slice's views read hold at every slice input at most 6.5 ps better than
+flat timing at SS and 3.9 ps at FF, as in release 1.1. Flat timing of both
+patched levels gave the figures of release 1.1 between registers and at
+the ports: +42.0 ps setup at SS and +11.7 ps hold at FF between
+registers, +58.3 and +13.8 ps from input ports, +84.7 and +43.9 ps to
+output ports, in function mode.

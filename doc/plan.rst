@@ -560,7 +560,12 @@ netlists with the frozen RTL. Release 1.0 is rebuilt from its own commit.
 
 Release 1.2 brings engineering change 1 (interface specification,
 section 11) as the first change after tape-out, made on release 1.1 in the
-metal layers alone. The frozen RTL, bench and scripts stay as they are, so
+metal layers alone. In every slice a probe whose hit way holds the
+corrected single error that it logs writes the hit line back with its
+corrected word, so that a second error in that word cannot later make it
+uncorrectable. Release 1.1 writes nothing on a hit whose state does not
+change, and leaves the error in the macro. At the top the ID register's
+revision field reads 0x02 in place of 0x01. The frozen RTL, bench and scripts stay as they are, so
 make rebuilds release 1.1's databases unchanged. The RTL, reference model
 and bench changes are a patch in ``eco/`` that make applies to a copy under
 ``build/eco/src``. A scripted ECO stage in ``eco/`` reads each level's

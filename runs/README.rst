@@ -62,6 +62,12 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
                                                                                                                 PASS under the release bars
 050   top   sign-off        +58.0  n/r    +14.0  n/r      0     cell 5,217   ``050-release-1.1.rst``            clean checkout, one call, SIGNOFF
                                                                                                                 PASS under the release bars, release 1.1
+051   slice ECO sign-off    +12.3  n/r    +10.7  n/r      0     cell 2,192   ``051-eco-change-1.rst``           engineering change 1 from 10 spares,
+                                                                                                                frozen check 0 cells changed, SIGNOFF
+                                                                                                                PASS, figures recorded
+051   top   ECO sign-off    +58.0  n/r    +14.0  n/r      0     cell 5,217   ``051-eco-change-1.rst``           revision 0x02 from 3 spares, frozen
+                                                                                                                check 0 cells changed, SIGNOFF PASS,
+                                                                                                                figures recorded
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
