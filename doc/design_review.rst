@@ -224,7 +224,7 @@ review showed five faults (R10 to R14), each fixed in the plan. Three
 further risks of the change (E1 to E3) are listed with the test that
 covers them. The runs named are run 051, the whole sign-off of both ECO
 configurations that recorded the figures of release 1.2, and run 052, the
-release run from a fresh clone (``runs/``).
+release run from a fresh clone, which is not yet recorded (``runs/``).
 
 The table gives each case with its severity, its fix, the test that covers
 it and its status.
@@ -263,7 +263,9 @@ it and its status.
        ``163070a`` in a fresh clone, with the base sign-off figures equal to
        run 050's.
      - ``make eco-base-xor``
-     - covered, run 052
+     - covered by the layout XOR, run 051: no difference at either level.
+       The base figures against run 050's: open until the release run
+       (run 052) is recorded
    * - R12
      - An edit in place to the bench, a model, a check script or a base
        sign-off configuration would pass a diff limited to RTL, constraints,
@@ -276,7 +278,7 @@ it and its status.
        base spare check runs unchanged on the base.
      - ``make eco-base-diff`` and ``make eco-check-spares``, both seen to
        fail on bad inputs
-     - covered, run 052
+     - covered, run 051
    * - R13
      - A spare flop beside the correction registers joins the correction
        stage's gated clock, loads only at correction edges and holds the

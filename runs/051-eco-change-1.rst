@@ -44,10 +44,21 @@ configurations ``signoff/*_eco.toml``, the Makefile's ECO lines, ``.ci/``,
    BASE DIFF Makefile +219 ECO  include eco/eco.mk
    BASE DIFF PASS: 26 files differ from 163070a, all ECO files
 
-The layout XOR of each level's rebuilt GDS against a build of ``163070a``
-in a fresh clone, and the base sign-off figures against run 050's, are
-part of the release run (run 052), which rebuilds the base from a clean
-checkout.
+``make eco-base-xor`` then compared, layer by layer, each level's GDS
+written from this run's rebuilt base with the GDS of a build of
+``163070a`` in a fresh clone (``ECO_REFERENCE`` set to that clone's
+``build/``), with ``eco/gds_xor.py`` in tiles of 40 um. Both found no
+difference (the GDS header carries the time of writing, so a digest
+cannot show it):
+
+.. code-block:: text
+
+   GDS XOR PASS: no difference on 37 layers      (snoop_slice, 23.2 s)
+   GDS XOR PASS: no difference on 48 layers      (snoop_top, 217.6 s)
+
+The base sign-off figures against run 050's are compared by the release
+run (run 052), which signs off the rebuilt base under the release bars
+before the ECO configurations.
 
 3 The patches
 =============
