@@ -233,7 +233,10 @@ items failed).
 6 Figures, release 1.1 and 1.2
 ===============================
 
-The table compares release 1.1 (run 049) with release 1.2 (this run). Setup is at SS and
+The table compares release 1.1 (run 049) with release 1.2 (this run). To
+the sign-off command's last digit, the slice's setup went from 12.258 to
+12.257 ps and its hold from 10.733 to 10.661 ps, and the top's setup and
+hold are unchanged at 57.997 and 14.003 ps. Setup is at SS and
 hold the worst over SS and FF; flat figures are function mode unless
 named.
 

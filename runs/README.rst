@@ -68,6 +68,10 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
 051   top   ECO sign-off    +58.0  n/r    +14.0  n/r      0     cell 5,217   ``051-eco-change-1.rst``           revision 0x02 from 3 spares, frozen
                                                                                                                 check 0 cells changed, SIGNOFF PASS,
                                                                                                                 figures recorded
+052   slice sign-off        +12.3  n/r    +10.7  n/r      0     cell 2,192   ``052-release-1.2.rst``            clean checkout of release 1.2, base
+                                                                                                                SIGNOFF PASS under the release bars
+052   top   sign-off        n/r    n/r    n/r    n/r      n/r   n/r          ``052-release-1.2.rst``            stopped before its end, no verdict;
+                                                                                                                release run open
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
