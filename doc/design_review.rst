@@ -223,8 +223,8 @@ clusters and the frozen-layout check before the change was made. The
 review showed five faults (R10 to R14), each fixed in the plan. Three
 further risks of the change (E1 to E3) are listed with the test that
 covers them. The runs named are run 051, the whole sign-off of both ECO
-configurations that recorded the figures of release 1.2, and run 052, the
-release run from a fresh clone, which is not yet recorded (``runs/``).
+configurations that recorded the figures of release 1.2, and run 053, the
+release run from a fresh clone (``runs/``).
 
 The table gives each case with its severity, its fix, the test that covers
 it and its status.
@@ -264,8 +264,9 @@ it and its status.
        run 050's.
      - ``make eco-base-xor``
      - covered by the layout XOR, run 051: no difference at either level.
-       The base figures against run 050's: open until the release run
-       (run 052) is recorded
+       The base figures against run 050's: equal to the last printed
+       digit at both levels, run 053, whose layout XOR of the rebuilt base
+       also found no difference at either level
    * - R12
      - An edit in place to the bench, a model, a check script or a base
        sign-off configuration would pass a diff limited to RTL, constraints,

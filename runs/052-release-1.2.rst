@@ -26,8 +26,8 @@ The call was started at 12:38 and was stopped before its end, at 14:49, during t
 because the working session ends before the call could (about four
 hours: 78 minutes for the base in run 050, and 20 and 118 minutes for the
 slice's and the top's ECO configurations in run 051). It is not a release
-run, and release 1.2 is not released. The parts that ended are recorded
-below, and the whole call is to be run again from a fresh clone.
+run. The parts that ended are recorded below; the whole call was run
+again from a fresh clone as run 053.
 
 =========================================== ===================== ==========
 Step                                        Ended at              Result

@@ -71,7 +71,14 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
 052   slice sign-off        +12.3  n/r    +10.7  n/r      0     cell 2,192   ``052-release-1.2.rst``            clean checkout of release 1.2, base
                                                                                                                 SIGNOFF PASS under the release bars
 052   top   sign-off        n/r    n/r    n/r    n/r      n/r   n/r          ``052-release-1.2.rst``            stopped before its end, no verdict;
-                                                                                                                release run open
+                                                                                                                release run done again in run 053
+053   slice sign-off        +12.3  n/r    +10.7  n/r      0     cell 2,192   ``053-release-1.2.rst``            clean checkout of release 1.2, base
+                                                                                                                SIGNOFF PASS, figures equal run 050
+053   top   sign-off        +58.0  n/r    +14.0  n/r      0     cell 5,217   ``053-release-1.2.rst``            base SIGNOFF PASS, figures equal run
+                                                                                                                050
+053   slice ECO sign-off    +12.3  n/r    +10.7  n/r      0     cell 2,192   ``053-release-1.2.rst``            SIGNOFF PASS, figures equal run 051
+053   top   ECO sign-off    +58.0  n/r    +14.0  n/r      0     cell 5,217   ``053-release-1.2.rst``            SIGNOFF PASS, own checks pass, one
+                                                                                                                call of 4 h 55 min: release 1.2 b392bbf
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
