@@ -88,6 +88,19 @@ over sets is not modelled. Rumur's own liveness check did not finish
 within five minutes on the pipeline model, so deadlock freedom there is
 checked by a drain run at two outstanding commands (section 3).
 
+Engineering change 1 of release 1.2 (*Snoop-invalidate responder:
+interface*, section 11) adds a write-back only for a probe that logs a
+corrected error in its hit way. Both models leave out ECC errors, and in a
+slice without errors release 1.2 behaves as release 1.1, so both models
+stand for both releases and the change leaves them as they are. A scrub
+is written in the probe's own write cycle, as a state change is, so its
+order against later line writes is the write-back order that the pipeline
+model checks. The scrub itself, its forwarding to the probes behind and a
+line update of its set right after it are covered by the bench
+(``+test=scrub_push``, ``scrub_update`` and the other tests of the run
+``change_1``). The results of section 4 were not rerun for release 1.2,
+since neither model changed.
+
 3 Properties
 ============
 
