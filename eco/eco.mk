@@ -319,6 +319,31 @@ eco-views: $(ECO_SLICE_VIEWS) $(ECO_SLICE)/snoop_slice.gds $(ECO_SLICE)/final.od
 	@ls -l $(ECO_VIEW_DIR)/*
 
 # ----------------------------------------------------------------------------
+# Equivalence of the patched routed slice
+# ----------------------------------------------------------------------------
+
+# The sign-off command's rtl group leaves some of the slice's compare points
+# to random simulation. This runs the project's own equivalence command, as
+# equiv-snoop_slice runs it on the base, on the patched routed netlist
+# against the patched RTL, with the patched synthesis stages as hints. It
+# runs in a folder of its own that holds those stages where the command
+# reads them, so the base proof's folder is left as it is.
+# ECO_EQUIV_NETLIST names another netlist, to see the proof fail on one.
+ECO_EQUIV_RUN     := $(ECO_DIR)/snoop_slice/equiv_run
+ECO_EQUIV_NETLIST ?= $(ECO_SLICE)/final.v
+
+.PHONY: eco-equiv-snoop_slice
+eco-equiv-snoop_slice: private RTL_snoop_slice = $(abspath $(ECO_RTL_snoop_slice))
+eco-equiv-snoop_slice: $(ECO_EQUIV_NETLIST) $(ECO_DIR)/snoop_slice/synth/snoop_slice.v
+	@rm -rf $(ECO_EQUIV_RUN)
+	@mkdir -p $(ECO_EQUIV_RUN)/build/snoop_slice/synth
+	@ln -s $(CURDIR)/tools $(ECO_EQUIV_RUN)/tools
+	@test -d $(ECO_DIR)/snoop_slice/synth/stages || { echo "FAIL: no synthesis stages of the patched slice"; exit 1; }
+	@cp -r $(ECO_DIR)/snoop_slice/synth/stages $(ECO_EQUIV_RUN)/build/snoop_slice/synth/stages
+	@echo "Equivalence of $(ECO_EQUIV_NETLIST) with the patched RTL"
+	@cd $(ECO_EQUIV_RUN) && $(call prove,snoop_slice,$(abspath $(ECO_EQUIV_NETLIST)),scan_en 0,scan_out)
+
+# ----------------------------------------------------------------------------
 # Base proof
 # ----------------------------------------------------------------------------
 
@@ -349,4 +374,5 @@ eco-release: signoff-snoop_top $(OWN_CHECKS) views bus-plan cell-count \
 signoff: eco-release
 
 # CI applies both patches to the base it builds and runs the patched bench
-CI_STEPS += eco-base-diff eco-snoop_slice eco-snoop_top eco-check-spares eco-bench eco-bench-base
+CI_STEPS += eco-base-diff eco-snoop_slice eco-snoop_top eco-check-spares eco-bench eco-bench-base \
+            eco-equiv-snoop_slice
