@@ -79,6 +79,9 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
 053   slice ECO sign-off    +12.3  n/r    +10.7  n/r      0     cell 2,192   ``053-release-1.2.rst``            SIGNOFF PASS, figures equal run 051
 053   top   ECO sign-off    +58.0  n/r    +14.0  n/r      0     cell 5,217   ``053-release-1.2.rst``            SIGNOFF PASS, own checks pass, one
                                                                                                                 call of 4 h 55 min: release 1.2 b392bbf
+054   slice equivalence     n/r    n/r    n/r    n/r      0     n/r          ``054-eco-equiv.rst``              patched routed slice proven equal to
+                                                                                                                the patched RTL in full by make, fails
+                                                                                                                on release 1.1's routed slice
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
