@@ -215,5 +215,5 @@ test:
 
 ci: test
 
-# Engineering change 1 on release 1.1
+# Metal-only changes on a routed level
 include eco/eco.mk

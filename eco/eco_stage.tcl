@@ -2,7 +2,7 @@
 # eco_stage.tcl : metal-only netlist patch on a routed level
 # ============================================================================
 
-# ECO_LEVEL names the level, ECO_BASE the folder of its release 1.1
+# ECO_LEVEL names the level, ECO_BASE the folder of its released
 # database and ECO_PATCH the patch. FLOW_LAYOUT_DIR points the level's
 # settings at the ECO folder, which receives the patched database.
 set level      $::env(ECO_LEVEL)
@@ -327,7 +327,7 @@ set worst_after  [worst_figures]
 # ----------------------------------------------------------------------------
 
 set units [$db_block getDbUnitsPerMicron]
-set report [list "Engineering change 1 on $level, from $base_dir/final.odb" ""]
+set report [list "Metal-only change on $level, from $base_dir/final.odb" ""]
 
 lappend report "Spare cells used, by cluster"
 set clusters {}

@@ -117,7 +117,7 @@ package snoop_pkg;
   localparam int LINE_SEQ_WIDTH    = 6;
   localparam int SLOT_RESULT_WIDTH = 8;
   localparam logic [15:0] ID_MAGIC   = 16'h534E;
-  localparam logic [7:0]  ID_VERSION = 8'h01;
+  localparam logic [7:0]  ID_VERSION = 8'h02;
 
   // Decoded command
   typedef struct packed {

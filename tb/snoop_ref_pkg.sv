@@ -28,6 +28,9 @@ package snoop_ref_pkg;
   localparam logic [11:0] REG_ECC_INJECT = 12'h010;
   localparam logic [11:0] REG_SCRATCH    = 12'h014;
 
+  localparam logic [15:0] ID_MAGIC    = 16'h534E;
+  localparam logic [7:0]  ID_REVISION = 8'h02;
+
   // ==========================================================================
   // Word builders
   // ==========================================================================
@@ -230,6 +233,8 @@ package snoop_ref_pkg;
       logic        corrected;
       logic        uncorrectable;
       logic        logged;
+      logic [2:0]  logged_way;
+      logic        scrub;
       decode_t     decoded [8];
 
       opcode     = word[3:0];
@@ -265,6 +270,7 @@ package snoop_ref_pkg;
       corrected     = 1'b0;
       uncorrectable = 1'b0;
       logged        = 1'b0;
+      logged_way    = '0;
       for (int way = 0; way < 8; way++) begin
         decoded[way] = secded_decode(line[slice][line_set][way]);
         corrected     |= decoded[way].single_error;
@@ -278,9 +284,10 @@ package snoop_ref_pkg;
           old_state = decoded[way].data[49:48];
         end
         if (!logged && (decoded[way].single_error || decoded[way].double_error)) begin
-          logged  = 1'b1;
-          err_log = {decoded[way].syndrome, 3'(way), line_set, slice,
-                     decoded[way].double_error, 1'b1};
+          logged     = 1'b1;
+          logged_way = 3'(way);
+          err_log    = {decoded[way].syndrome, 3'(way), line_set, slice,
+                        decoded[way].double_error, 1'b1};
         end
       end
       if (corrected)
@@ -288,10 +295,12 @@ package snoop_ref_pkg;
       if (uncorrectable)
         err_status[3] = 1'b1;
 
-      // Next state and write-back
+      // Next state and write-back. A hit way that is also the logged way
+      // holds a corrected single error, and is scrubbed by the same write.
       if (line_hit) begin
         new_state = (opcode == OPCODE_TKILL) ? STATE_I : STATE_S;
-        if (new_state != old_state)
+        scrub     = logged && logged_way == line_way;
+        if (new_state != old_state || scrub)
           line[slice][line_set][line_way] =
             secded_encode({decoded[line_way].data[56:50], new_state, decoded[line_way].data[47:0]});
       end
@@ -336,7 +345,7 @@ package snoop_ref_pkg;
 
     function logic [31:0] read_register(logic [11:0] address, int probe_depth, bit ready);
       case ({address[11:2], 2'b00})
-        REG_ID:         return {16'h534E, 8'h01, 8'(probe_depth)};
+        REG_ID:         return {ID_MAGIC, ID_REVISION, 8'(probe_depth)};
         REG_STATUS:     return {31'd0, ready};
         REG_ERR_STATUS: return {28'd0, err_status};
         REG_ERR_LOG:    return {11'd0, err_log};
