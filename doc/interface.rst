@@ -426,10 +426,11 @@ each level gives its length and the places where it inverts.
 11 Engineering change 1
 =======================
 
-Engineering change 1 is brought by release 1.2 as a metal-only change of
-release 1.1. It adds a line scrub to every slice and raises the revision
-in ``ID`` from 0x01 to 0x02. Everything else seen at the ports and
-registers is unchanged.
+Engineering change 1 was brought by release 1.2 as a metal-only change of
+release 1.1, and is part of the RTL from release 1.3 on. It adds a line
+scrub to every slice and raises the revision in ``ID`` from 0x01 to 0x02.
+Everything else seen at the ports and registers is unchanged. Release 1.3
+changes no function, so ``ID`` keeps revision 0x02.
 
 11.1 Line scrub on correction
 -----------------------------

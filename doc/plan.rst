@@ -580,7 +580,16 @@ and outline of release 1.1, with no cell added, removed, resized or moved.
 The patched slice serves all four places, and the top takes its views, LEF
 and GDS.
 
+Release 1.3 is the next base. Its RTL is release 1.2's with engineering
+change 1 in the RTL proper, and its bench is release 1.2's, locked in
+``tb/``. Both levels are synthesized, placed, clocked and routed anew,
+with the block's logic power cut at unchanged function, clocks, targets
+and floorplan (section 10). The change's patch and its ECO configurations
+leave ``make signoff``, and release 1.2 is rebuilt from its own commit.
+The ECO stage and the ECO spare check in ``eco/`` stay for the next
+metal-only change.
+
 The design is signed off when both levels report SIGNOFF PASS and the own
-checks pass. Until then each miss stands in ``signoff/pending`` with its
+checks pass. Until then each miss stands in ``tb/pending`` with its
 figure. The macros have typical timing views only and take 10% derates, so
 every figure that rests on a macro path is an estimate.
