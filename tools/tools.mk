@@ -48,11 +48,12 @@ GATE_SIMULATE := $(SIMULATE) -nospecify --threads 4 --build-threads 4
 # Equivalence
 # =============================================================================
 
-# $(call prove,BLOCK,NETLIST,CONSTANTS,REMOVED_PORTS)
+# $(call prove,BLOCK,NETLIST,CONSTANTS,REMOVED_PORTS,OPEN_BOX_PINS)
 prove = tclsh tools/eqcheck/prepare.tcl top=$(1) netlist=$(2) \
   work=build/$(1)/eqcheck stages=build/$(1)/synth/stages \
   libs='$(KIT_SS_LIBS) $(call macro_libs,$(1))' boxes='$(BOXES_$(1))' \
-  clocks='$(CLOCKS_$(1))' resets='$(RESETS_$(1))' constants='$(3)' remove_ports='$(4)' $(RTL_$(1)) \
+  clocks='$(CLOCKS_$(1))' resets='$(RESETS_$(1))' constants='$(3)' remove_ports='$(4)' \
+  open_pins='$(5)' $(RTL_$(1)) \
   && cd "$$(realpath build/$(1)/eqcheck)" && eqcheck --config job.yaml
 
 EQUIV_SCRIPTS := tools/eqcheck/prepare.tcl tools/eqcheck/job.yaml.in tools/tools.mk

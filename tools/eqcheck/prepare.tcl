@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Words of the form key=value are settings, the rest are RTL files
-array set setting {libs {} boxes {} clocks clk resets {} constants {} remove_ports {} wall 1800}
+array set setting {libs {} boxes {} clocks clk resets {} constants {} remove_ports {} open_pins {} wall 1800}
 set rtl {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -21,6 +21,25 @@ set inputs $work/in
 file delete -force $inputs
 file mkdir $inputs
 
+# Box pins given as instance/pin lose their connection, so that neither design
+# drives them and they are no compare point
+proc open_box_pins {text pins} {
+  foreach pin $pins {
+    lassign [split $pin /] instance port
+    if {![regexp -indices "\\s$instance\\s*\\(" $text found]} {
+      error "prepare: no instance $instance"
+    }
+    set start [lindex $found 1]
+    set end [string first ");" $text $start]
+    set body [string range $text $start $end]
+    if {![regsub "\\.$port\\s*\\(\[^)\]*\\)" $body ".$port\()" body]} {
+      error "prepare: no pin $port on $instance"
+    }
+    set text [string replace $text $start $end $body]
+  }
+  return $text
+}
+
 # =============================================================================
 # Reference
 # =============================================================================
@@ -36,6 +55,13 @@ foreach port $setting(remove_ports) {
   lappend command --remove-port $port
 }
 exec {*}$command {*}$rtl >@ stdout 2>@ stderr
+
+set channel [open $inputs/reference.v]
+set text [open_box_pins [read $channel] $setting(open_pins)]
+close $channel
+set channel [open $inputs/reference.v w]
+puts -nonewline $channel $text
+close $channel
 
 # =============================================================================
 # Candidate
@@ -55,6 +81,7 @@ foreach port $setting(remove_ports) {
   regsub -all -line "^(\\s*)output(\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;)" $text {\1wire\2} text
 }
 
+set text [open_box_pins $text $setting(open_pins)]
 set channel [open $inputs/netlist.v w]
 puts -nonewline $channel $text
 close $channel
