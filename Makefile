@@ -103,7 +103,12 @@ synth: $(addprefix synth-,$(BLOCKS))
 equiv-snoop_slice: build/snoop_slice/layout/final.v
 	@$(call prove,snoop_slice,$<,scan_en 0,scan_out)
 
-equiv-snoop_top: equiv-synth-snoop_top
+# The routed top holds scan too. Its own chain segments feed slice 0's scan
+# inputs, which the RTL joins to the scan_in ports, so those pins are left
+# open in both designs. A slice reads them only while scan_en is high, and
+# its scan_en pins are compared.
+equiv-snoop_top: build/snoop_top/layout/final.v
+	@$(call prove,snoop_top,$<,scan_en 0,,u_slice0/scan_in)
 
 equiv: equiv-snoop_slice equiv-snoop_top
 
@@ -196,7 +201,7 @@ signoff: signoff-snoop_top $(OWN_CHECKS) views bus-plan cell-count
 CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xprop \
             place-snoop_slice check-placed-snoop_slice check-floorplan-snoop_slice \
             early-snoop_slice gds-snoop_slice equiv-snoop_slice abstract-snoop_slice \
-            synth-snoop_top early-snoop_top gds-snoop_top \
+            synth-snoop_top early-snoop_top gds-snoop_top equiv-snoop_top \
             check-routed check-spares flat-timing view-check scan-shift slvt-share bus-plan
 
 .PHONY: test ci
