@@ -82,7 +82,6 @@ set spacers [dict create]
 set unparsed {}
 set wrong_master {}
 set registers {}
-set slice_edges {}
 set cell_area 0.0
 set spare_area 0.0
 foreach inst [$db_block getInsts] {
@@ -90,9 +89,6 @@ foreach inst [$db_block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   if {[$master isBlock]} {
-    if {$master_name eq "snoop_slice"} {
-      lappend slice_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] $name]
-    }
     continue
   }
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
@@ -215,44 +211,8 @@ result spare_area [expr {$spare_share >= $limit(area_min_pct) && $spare_share <=
     $spare_share $spare_area $cell_area $limit(area_min_pct) $limit(area_max_pct)]
 
 # ============================================================================
-# Channels and reach
+# Reach
 # ============================================================================
-
-# Channels run the full core height, one west of each slice and one east of
-# the last, all as wide as the gaps between the slices
-set channels {}
-set slice_edges [lsort -integer -index 0 $slice_edges]
-if {[llength $slice_edges] > 1} {
-  set channel_width [expr {[lindex $slice_edges 1 0] - [lindex $slice_edges 0 1]}]
-  foreach edge $slice_edges {
-    lassign $edge west east name
-    lappend channels [list [llength $channels] [expr {$west - $channel_width}] $west "west of $name"]
-  }
-  lappend channels [list [llength $channels] $east [expr {$east + $channel_width}] "east of $name"]
-}
-
-proc channel_at {x_low x_high} {
-  foreach channel $::channels {
-    if {$x_high > [lindex $channel 1] && $x_low < [lindex $channel 2]} {
-      return $channel
-    }
-  }
-  return ""
-}
-
-set clusters_in_channels {}
-dict for {number members} $clusters {
-  dict for {member inst} $members {
-    if {[channel_at [[$inst getBBox] xMin] [[$inst getBBox] xMax]] ne ""} {
-      lappend clusters_in_channels $number
-      break
-    }
-  }
-}
-if {[llength $channels]} {
-  result channels_free [expr {[llength $clusters_in_channels] == 0}] \
-    "[llength $clusters_in_channels] clusters in [llength $channels] channels[sample $clusters_in_channels]"
-}
 
 # Nearest cluster, measured to its farthest cell
 proc reach {x y} {
@@ -273,35 +233,23 @@ proc reach {x y} {
   return [list [expr {double($best) / $::dbu}] $best_cluster]
 }
 
-# A register in a channel east of the first slice lies a slice away from
-# the top's rows. One beyond the reach is listed apart, because clusters
-# stay out of the channels.
-set measured 0
-set beyond 0
-set excepted 0
+set beyond {}
 set worst_um 0.0
 set worst_register none
 foreach inst [expr {[dict size $clusters] ? $registers : {}}] {
   lassign [centre $inst] x y
   lassign [reach $x $y] reach_um number
-  set channel [channel_at $x $x]
-  if {$channel ne "" && $reach_um > $limit(reach_um)} {
-    note reach_excepted [format "%s in channel %d (%s) is %.2f um from cluster %s, %s" \
-      [$inst getName] [lindex $channel 0] [lindex $channel 3] $reach_um $number \
-      "not counted because clusters stay out of the channels"]
-    incr excepted
-    continue
+  if {$reach_um > $limit(reach_um)} {
+    lappend beyond [format "%s %.2f um" [$inst getName] $reach_um]
   }
-  incr measured
-  incr beyond [expr {$reach_um > $limit(reach_um)}]
   if {$reach_um > $worst_um} {
     set worst_um $reach_um
     set worst_register "[$inst getName] (cluster $number)"
   }
 }
-result reach [expr {$measured > 0 && $beyond == 0}] \
-  [format "worst %.2f um at %s, %d of %d registers measured beyond %.0f um, %d excepted in channels, %d registers in all" \
-    $worst_um $worst_register $beyond $measured $limit(reach_um) $excepted [llength $registers]]
+result reach [expr {[llength $registers] > 0 && [dict size $clusters] > 0 && [llength $beyond] == 0}] \
+  [format "worst %.2f um at %s, %d of %d registers beyond %.0f um%s" \
+    $worst_um $worst_register [llength $beyond] [llength $registers] $limit(reach_um) [sample $beyond]]
 
 # ============================================================================
 # Decap and fill

@@ -61,9 +61,99 @@ for {set chain 0} {$chain <= $ahb_chain} {incr chain} {
 write_chain_map $layout_dir/scan_chains.txt $maps
 global_connect
 
-# Spare clusters stay in the top region, out of the channels
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+# Top region
 lassign [core_box] x_low y_low x_high y_high
-insert_spare_clusters $spare_share $spare_reach [list [list $x_low $y_low $top_region_width $y_high]]
+set cluster [insert_spare_clusters $spare_share $spare_reach \
+  [list [list $x_low $y_low $top_region_width $y_high]]]
+
+# The reset stations lie in the channels, up to three slices from the top
+# region, so each station's channel gets a cluster of its own in the two
+# rows above the scan enable buffer. Those rows are 3 um wide, so the flop
+# shares its row with the three widest gates only.
+set units [$db_block getDbUnitsPerMicron]
+set row_height [[[lindex [$db_block getRows] 0] getSite] getHeight]
+set rows [dict create]
+foreach row [$db_block getRows] {
+  dict lappend rows [[$row getBBox] yMin] $row
+}
+set fixed_boxes {}
+foreach inst [$db_block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+    lappend fixed_boxes [$inst getBBox]
+  }
+}
+
+foreach span [lrange [channel_spans] 0 3] {
+  set prefix [format spare_%03d $cluster]
+  incr cluster
+
+  set tie_nets {}
+  set lower {}
+  set upper {}
+  foreach tie {0 1} {
+    set tie_cell [odb::dbInst_create $db_block [find_master $spare_tie_master] ${prefix}_tie_$tie]
+    set tie_net [odb::dbNet_create $db_block ${prefix}_low_$tie]
+    [$tie_cell findITerm L] connect $tie_net
+    $tie_cell setDoNotTouch 1
+    lappend tie_nets $tie_net
+    lappend upper $tie_cell
+  }
+  foreach {name master_name tie} $spare_members {
+    set inst [odb::dbInst_create $db_block [find_master $master_name] ${prefix}_$name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect [lindex $tie_nets $tie]
+      }
+    }
+    if {$name ne "flop"} {
+      $inst setDoNotTouch 1
+    }
+    if {$name in {flop mux2 xor2 aoi22}} {
+      lappend lower $inst
+    } else {
+      lappend upper $inst
+    }
+  }
+  foreach tie_net $tie_nets {
+    $tie_net setDoNotTouch 1
+  }
+
+  # Both rows start on one site, with the lower row centred in the channel
+  set width 0
+  foreach inst $lower {
+    incr width [[$inst getMaster] getWidth]
+  }
+  lassign $span west east
+  set x [expr {round(($west + $east) / 2.0 * $units - $width / 2.0)}]
+  set y [expr {[um_to_dbu $channel_cell_y] + 5 * $row_height}]
+  foreach part [list $lower $upper] row_y [list $y [expr {$y + $row_height}]] {
+    set row [row_under $rows $x $row_y $width]
+    if {$row eq ""} {
+      error "spares: no channel row at [dbu_to_um $row_y] for cluster $prefix"
+    }
+    set site_width [[$row getSite] getWidth]
+    set row_x [[$row getBBox] xMin]
+    set cursor [expr {$row_x + ($x - $row_x) / $site_width * $site_width}]
+    foreach inst $part {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor $row_y
+      $inst setPlacementStatus LOCKED
+      set box [$inst getBBox]
+      foreach fixed $fixed_boxes {
+        if {[$box xMin] < [$fixed xMax] && [$box xMax] > [$fixed xMin]
+            && [$box yMin] < [$fixed yMax] && [$box yMax] > [$fixed yMin]} {
+          error "spares: [$inst getName] overlaps a fixed cell in its channel"
+        }
+      }
+      incr cursor [[$inst getMaster] getWidth]
+    }
+  }
+  puts "spares: cluster $prefix in the channel from [format %.3f $west] to [format %.3f $east] um"
+}
 global_connect
 
 # ----------------------------------------------------------------------------
