@@ -169,7 +169,8 @@ Region          x from     Width Contents
 ============ ========= ========= ============================================================
 top region       0.000    91.584 intake, translation copy, pending table, reconcile, steer,
                                  reorder buffer, AHB, bus stations
-channel 0       91.584     5.184 trunk repeater, reset station and scan enable buffer of slice 0
+channel 0       91.584     5.184 trunk repeater, reset station, scan enable buffer and spare
+                                 cluster of slice 0
 slice 0         96.768    74.304 ``u_slice0``
 channel 1      171.072     5.184 as channel 0 for slice 1, ties of slice 1's command lane 3
 slice 1        176.256    74.304 ``u_slice1``
@@ -255,18 +256,20 @@ scan_out                                            east    y of slice 3's      
 ------------
 
 Each channel west of a slice holds three cells for that slice, placed by the
-floorplan and fixed, in the rows under the top's M6 band. The ties of the
-unused feedthrough inputs are placed by the design repair, one tie a pin,
-in the channel beside the tied pins.
+floorplan and fixed, in the rows under the top's M6 band, and a spare
+cluster above them, placed and locked after global placement (section
+12.1). The ties of the unused feedthrough inputs are placed by the design
+repair, one tie a pin, in the channel beside the tied pins.
 
-======================== ================================= ==================== ==========
+======================== ================================= ==================== ==============
 Cell                     Instance                          Master               y
-======================== ================================= ==================== ==========
+======================== ================================= ==================== ==============
 trunk repeater           ``clock_trunk_buffer_N``          BUFx12f_ASAP7_75t_L  1.890
 reset station            ``u_reset_stationN.station_q``    DFFHQNx1_ASAP7_75t_R 2.430
 scan enable buffer       ``scan_enable_buffer_N``          BUFx4f_ASAP7_75t_R   2.970
+spare cluster            ``spare_NNN_*``, the last four    section 12.1         3.240, 3.510
 ties                     placed by repair                  TIELOx1_ASAP7_75t_R  any row
-======================== ================================= ==================== ==========
+======================== ================================= ==================== ==============
 
 The reset stations stay out of the scan chains, like the synchronizers,
 because they only pipeline the link reset and the resets are held off while
@@ -641,9 +644,18 @@ site so far, until the count is reached and every register lies within
 gates below, the small gates and ties above, 2.97 um wide), placed on the
 legal rows nearest its site, clear of macros, blockages, taps and fixed
 cells, and locked. Legalizing then moves the other cells around it. At the
-top the clusters stay in the top region, west of channel 0, so they never
-lie in a channel, and every wire to them can run on M1 to M5 outside the
-reserved band.
+top these clusters stay in the top region, west of channel 0.
+
+The reset stations of slices 1 to 3 lie 88 to 247 um from the top region's
+clusters, so each channel west of a slice holds one more cluster, beside
+its reset station, and the stations are judged like every other register.
+These four clusters hold the same cells and are numbered after the top
+region's. Each is placed by the top's placement script in the two rows
+above the scan enable buffer (y = 3.240 and 3.510 um), centred in the
+channel and locked. The channel rows are 3.024 um wide between the
+slices' keep-outs, less their end caps, so the flop shares the lower row
+with the AO22, XOR2 and AOI22 (2.646 um), and the other gates and ties
+take the upper row (2.106 um).
 
 The share is 2 % of the placed cell area in the slice, which keeps the
 slice's utilization at placement at 52 %. The top's cells grow by a fifth
@@ -676,36 +688,31 @@ and fails unless every cluster is complete, in RVT and within 6 um across,
 every spare input is tied to a tie cell of its cluster, no spare output has
 a load, every spare flop's clock is tied, the gates and ties are marked
 dont_touch, the spares are 1.5 % to 2.5 % of the standard-cell area (fill,
-taps, decap and macros aside), no cluster lies in a channel, and every
-register lies within 25 um of a cluster, measured from its centre to the
-farthest cell of the nearest cluster (Manhattan). It also reports the
-decap and fill. The check was seen to fail on the routed levels of release
-1.0, which have no spares, and on test layouts with a tie removed, a cell
-moved 40 um off its cluster, a cluster in a channel and too few clusters.
+taps, decap and macros aside), and every register, the reset stations in
+the channels included, lies within 25 um of a cluster, measured from its
+centre to the farthest cell of the nearest cluster (Manhattan). It also
+reports the decap and fill. The check was seen to fail on the routed levels
+of release 1.0, which have no spares, on test layouts with a tie removed, a
+cell moved 40 um off its cluster and too few clusters, and on a copy of the
+routed top of release 1.3 without the cluster of channel 2, where reset
+station 2 lies 81.35 um from the nearest cluster.
 
-The reset stations of slices 1 to 3 sit in channels 1 to 3, a slice width
-away from the top region, so no cluster can lie within 25 um of them while
-the clusters stay out of the channels. The check lists them apart with
-their distance and does not count them against the reach. A change at
-one of them would be made with the channel's own cells or a new cell in
-the channel.
-
-The table gives the figures of the routed levels (run 049).
+The table gives the figures of the routed levels of the release 1.3 base.
 
 ================================ ================== ==================
 Figure                           Slice              Top
 ================================ ================== ==================
-clusters                         31                 79
-spare cells                      434                1,106
-spare area                       39.8 um2           101.4 um2
-share of standard-cell area      1.81 %             1.94 %
-largest distance to a cluster    13.3 um            12.5 um
-registers measured               3,132              5,783, and 3
-                                                    reset stations
-                                                    listed apart
-utilization at placement         52.4 %             (no target)
-decap cells                      1,165              4,820
-decap area                       138.0 um2          664.9 um2
+clusters                         31                 84, 4 of them in
+                                                    channels
+spare cells                      434                1,176
+spare area                       39.8 um2           107.8 um2
+share of standard-cell area      1.78 %             2.08 %
+largest distance to a cluster    12.9 um            16.6 um
+reset stations to a cluster      (none)             2.35 um
+registers measured               3,132              5,786
+utilization at placement         52.2 %             (no target)
+decap cells                      1,043              5,129
+decap area                       118.2 um2          735.3 um2
 ================================ ================== ==================
 
 12.4 Spares used by engineering change 1

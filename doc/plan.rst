@@ -412,7 +412,7 @@ Region         Size (um)          Contents
 top region      91.584 x 96.120   command path, translation and reorder buffer macros,
                                   pending table, AHB-Lite, launch registers, stations
 channel (x5)     5.184 x 96.120   clock repeater, reset station, scan enable buffer,
-                                  ties, straps joining the slice lanes
+                                  spare cluster, ties, straps joining the slice lanes
 slice (x4)      74.304 x 96.120   probe queue, eight way macros, correction, compare
 die            414.720 x 96.120
 ============== ================== ======================================================
@@ -518,8 +518,8 @@ flat timing                 routed netlists of both levels with each slice insta
                             registers, setup at SS, hold at SS and FF of paths between
                             registers, from input ports and to output ports, flat slack per bus
 spare clusters              complete clusters, tied inputs, open outputs, 1.5 to 2.5 % of the
-                            cell area, no cluster in a channel, every register within 25 um
-                            of a cluster, and the count and area of decap, on both routed levels
+                            cell area, every register within 25 um of a cluster, and the count
+                            and area of decap, on both routed levels
 bus latency                 exactly two cycles each way between the top and every slice port
 floorplan check             utilization, keep-outs, pin sides, macro orientation, chains,
                             routing layers, reserved M6 band, channels of 10 um at most,
