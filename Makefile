@@ -46,6 +46,7 @@ include flow/flow.mk
 include flow/bus_plan.mk
 include $(wildcard model/model.mk)
 include tests/tests.mk
+include scripts/power.mk
 
 # =============================================================================
 # Content stamps

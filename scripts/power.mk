@@ -1,0 +1,65 @@
+# =============================================================================
+# power.mk : power breakdown of both routed levels
+# =============================================================================
+
+# The routed databases are read where they stand and never rebuilt here, so
+# that POWER_INPUT can name another build folder
+POWER_INPUT      ?= build
+POWER_DIR        ?= build/power
+POWER_WORKLOADS  ?= spread shared latency
+POWER_SCOPE      ?= snoop_tb/dut
+POWER_SEED       ?= 1
+POWER_MIN_PINS   := 90
+
+POWER_TOP_V       = $(POWER_INPUT)/snoop_top/layout/final.v
+POWER_TOP_SPEF    = $(POWER_INPUT)/snoop_top/layout/final.spef
+POWER_SLICE_V     = $(POWER_INPUT)/snoop_slice/layout/final.v
+POWER_SLICE_SPEF  = $(POWER_INPUT)/snoop_slice/layout/final.spef
+POWER_DATABASES   = $(POWER_TOP_V) $(POWER_TOP_SPEF) $(POWER_SLICE_V) $(POWER_SLICE_SPEF)
+
+# The link clock's period of the design description
+POWER_PERIOD_NS := $(shell python3 -c 'import json, sys; \
+  print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"))' \
+  designs/snoop_top.json)
+
+# The scan shift test's cell models, without timing
+POWER_SIMULATE = $(or $(GATE_SIMULATE),$(error GATE_SIMULATE is not set: include the tool settings first))
+POWER_SOURCES  = $(SCAN_CELL_MODELS) $(POWER_DIR)/threshold_models.v $(MACRO_MODELS) \
+                 $(POWER_SLICE_V) $(POWER_TOP_V) tb/snoop_ref_pkg.sv tb/snoop_tb.sv tests/power/power_dump.sv
+
+# $(call power_workload,WORKLOAD)
+define power_workload
+	@mkdir -p $(POWER_DIR)/$(1)
+	@echo "Power: test=$(1) at gate level"
+	@$(POWER_SIMULATE) $(POWER_SOURCES) --top snoop_tb --top power_dump --seed $(POWER_SEED) \
+	  +test=$(1) +period_ns=$(POWER_PERIOD_NS) +activity=$(POWER_DIR)/$(1)/activity.vcd \
+	  > $(POWER_DIR)/$(1)/sim.log 2>&1 \
+	  && grep -q '^BENCH PASS' $(POWER_DIR)/$(1)/sim.log \
+	  || { tail -n 5 $(POWER_DIR)/$(1)/sim.log; echo "POWER BREAKDOWN FAIL: test=$(1) did not pass at gate level"; exit 1; }
+	@echo "Power: test=$(1) in the timer"
+	@POWER_TOP_V=$(POWER_TOP_V) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
+	  POWER_SLICE_V=$(POWER_SLICE_V) POWER_SLICE_SPEF=$(POWER_SLICE_SPEF) \
+	  POWER_SDC=constraints/snoop_top.sdc POWER_VCD=$(POWER_DIR)/$(1)/activity.vcd POWER_SCOPE=$(POWER_SCOPE) \
+	  POWER_MIN_PINS=$(POWER_MIN_PINS) POWER_OUT=$(POWER_DIR)/$(1) \
+	  $(LAYOUT) scripts/power_measure.tcl > $(POWER_DIR)/$(1)/measure.log 2>&1 \
+	  || { grep -h 'FAIL' $(POWER_DIR)/$(1)/measure.log || tail -n 5 $(POWER_DIR)/$(1)/measure.log; \
+	       echo "POWER BREAKDOWN FAIL: the timer's session of test=$(1) failed"; exit 1; }
+	@grep '^power:' $(POWER_DIR)/$(1)/measure.log
+
+endef
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@for file in $(POWER_DATABASES); do \
+	  test -s $$file || { echo "POWER BREAKDOWN FAIL: $$file is missing or empty"; exit 1; }; \
+	done
+	@python3 -B -c 'import sys; sys.path.insert(0, "tests/scan"); import scan_chains as chains; \
+	  chains.write_threshold_models(chains.read_cell_models(sys.argv[2:]), sys.argv[1])' \
+	  $(POWER_DIR)/threshold_models.v $(SCAN_CELL_MODELS)
+	$(foreach workload,$(POWER_WORKLOADS),$(call power_workload,$(workload)))
+	@python3 scripts/power_breakdown.py --slice-netlist $(POWER_SLICE_V) --top-netlist $(POWER_TOP_V) \
+	  --limits signoff/snoop_slice.limits.toml signoff/snoop_top.limits.toml \
+	  --measure $(POWER_DIR) --workloads $(POWER_WORKLOADS) --period-ns $(POWER_PERIOD_NS) \
+	  --inputs $(POWER_DATABASES) --out $(POWER_DIR)

@@ -1,0 +1,708 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_breakdown.py : power tables by context, group, unit and gate
+# ============================================================================
+
+import argparse
+import collections
+import hashlib
+import pathlib
+import re
+import sys
+import tomllib
+
+# The scan test's netlist reader is shared, and leaves no byte code behind
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "scan"))
+from scan_chains import ChainError, bits_of, read_netlist  # noqa: E402
+
+SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+CONTEXTS = ["top"] + SLICES
+GROUPS = ["clock", "sequential", "combinational"]
+KINDS = ["internal", "switching", "leakage"]
+CLOCK_PIN = "CLK"
+SCAN_PINS = {"SI", "SE"}
+SMALL_GROUP = 8
+
+
+class BreakdownError(Exception):
+    pass
+
+
+# ============================================================================
+# Units by name
+# ============================================================================
+
+# First match wins. Logic without a name of its own is counted with the
+# registers that it feeds, or else with the register or port that drives it.
+SLICE_NAMES = [
+    (r"^u_tag_pipe\.g_way\[", "way macros"),
+    (r"^u_queue\.", "u_queue"),
+    (r"^u_tag_pipe\.(stage_valid_q|read_item_q|compare_item_q|write_slot_q|sweeping_q|sweep_set_q"
+     r"|u_read_item_gate|u_compare_item_gate)", "u_tag_pipe issue and sweep"),
+    (r"^u_tag_pipe\.g_raw\[", "u_tag_pipe raw words"),
+    (r"^u_tag_pipe\.(line_data_q|uncorrectable_q|error_\w+_q|compare_set_match_q|writeback_set_match_q"
+     r"|u_correct_gate)", "u_tag_pipe correction"),
+    (r"^u_tag_pipe\.(hit_select_q|new_state_q|change_q|hit_q|hit_way_q|old_state_q)", "u_tag_pipe compare"),
+    (r"^u_tag_pipe\.(writeback_\w+_q|u_writeback_gate)", "u_tag_pipe write-back"),
+    (r"^u_tag_pipe\.", "u_tag_pipe other"),
+    (r"^cmd_in_q\[", "cmd_in_q input register"),
+    (r"^rsp_out_q\[", "rsp_out_q launch register"),
+    (r"^scan_", "scan and test"),
+]
+
+TOP_UNITS = ["u_intake", "u_xlate_copy", "u_reconcile", "u_pending_table", "u_steer", "u_cmd_station",
+             "u_rsp_station", "u_response", "u_rob", "u_regs", "u_ahb_slave"]
+TOP_NAMES = [
+    (r"^u_(xlate_copy\.u_way\d|rob\.u_buffer)\.", "register file macros"),
+    (r"^u_(link|ahb)_reset_sync\.", "reset synchronizers"),
+    (r"^u_reset_station\d\.", "u_reset_station0-3"),
+    *[(rf"^{unit}\.", unit) for unit in TOP_UNITS],
+    (r"^(scan_|scan_enable_buffer_)", "scan and test"),
+]
+
+COMMON_TAIL = ["clock tree", "reset and scan enable trees", "scan and test", "spares", "decap, tie and fill",
+               "other"]
+SLICE_ORDER = ["u_queue", "u_tag_pipe issue and sweep", "u_tag_pipe raw words", "u_tag_pipe correction",
+               "u_tag_pipe compare", "u_tag_pipe write-back", "u_tag_pipe other", "cmd_in_q input register",
+               "rsp_out_q launch register", "feedthrough buffers", "way macro access", *COMMON_TAIL, "way macros"]
+TOP_ORDER = [*TOP_UNITS, "u_reset_station0-3", "reset synchronizers", "register file access", "port buffers",
+             "channel repeaters", *COMMON_TAIL, "register file macros"]
+
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+def read_table(path, columns):
+    if not path.is_file():
+        raise BreakdownError(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != columns:
+        raise BreakdownError(f"{path}: header is not {' '.join(columns)}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise BreakdownError(f"{path}:{number}: {len(fields)} fields, {len(columns)} expected")
+        rows.append(dict(zip(columns, fields)))
+    if not rows:
+        raise BreakdownError(f"{path} holds no rows")
+    return rows
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise BreakdownError(f"{where}: '{text}' is not a number") from None
+
+
+def read_cells(path):
+    cells = {}
+    for row in read_table(path, ["cell", "kind", "inputs", "outputs"]):
+        cells[row["cell"]] = (row["kind"], {pin.split("[")[0] for pin in row["inputs"].split(",") if pin},
+                              {pin.split("[")[0] for pin in row["outputs"].split(",") if pin})
+    return cells
+
+
+def macro_power(paths):
+    stated = {}
+    for path in paths:
+        with open(path, "rb") as stream:
+            stated |= tomllib.load(stream).get("power", {}).get("macro_mw", {})
+    if not stated:
+        raise BreakdownError("the limits files state no macro power")
+    return stated
+
+
+def bench_figures(log_path):
+    if not log_path.is_file():
+        raise BreakdownError(f"{log_path} is missing")
+    text = log_path.read_text()
+    if not re.search(r"^BENCH PASS$", text, re.M):
+        raise BreakdownError(f"{log_path}: the bench did not pass")
+    return re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M)
+
+
+def run_length_ns(vcd_path):
+    with open(vcd_path, "rb") as stream:
+        head = stream.read(4096).decode(errors="replace")
+        stream.seek(0, 2)
+        stream.seek(max(0, stream.tell() - 65536))
+        tail = stream.read().decode(errors="replace")
+    scale = re.search(r"\$timescale\s+(\d+)\s*(fs|ps|ns|us)\s+\$end", head)
+    stamps = re.findall(r"^#(\d+)\s*$", tail, re.M)
+    if not scale or not stamps:
+        raise BreakdownError(f"{vcd_path}: timescale or last time not found")
+    unit = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}[scale.group(2)]
+    return int(stamps[-1]) * int(scale.group(1)) * unit
+
+
+def digest(path):
+    return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()[:12]
+
+
+# ============================================================================
+# Netlist of one level
+# ============================================================================
+
+class Level:
+    def __init__(self, module, cells, blocks):
+        self.module = module
+        self.cells = cells
+        self.kind = {}
+        self.inputs = collections.defaultdict(list)    # instance -> [(pin, net)]
+        self.outputs = collections.defaultdict(list)
+        self.driver = {}                                # net -> instance
+        self.loads = collections.defaultdict(list)      # net -> [(instance, pin)]
+        for name, (cell, pins) in module.instances.items():
+            if cell in blocks:
+                kind, inputs, outputs = "block", *blocks[cell]
+            elif cell in cells:
+                kind, inputs, outputs = cells[cell]
+            else:
+                kind, inputs, outputs = "empty", set(), set()
+            self.kind[name] = kind
+            for pin, nets in pins.items():
+                base = pin.split("[")[0]
+                for net in nets:
+                    if net.startswith("1'b"):
+                        continue
+                    if base in outputs:
+                        self.outputs[name].append((pin, net))
+                        self.driver[net] = name
+                    elif base in inputs:
+                        self.inputs[name].append((pin, net))
+                        self.loads[net].append((name, pin))
+        self.input_ports = [bit for port, way in module.ports.items() if way == "input"
+                            for bit in bits_of(port, module)]
+
+    def cell(self, name):
+        return self.module.instances[name][0]
+
+
+def named_unit(name, kind, clocked, rules, macro_unit):
+    if name.startswith("spare_"):
+        return "spares"
+    if kind in ("empty", "tie") or name.startswith("decap_"):
+        return "decap, tie and fill"
+    if kind == "macro":
+        return macro_unit
+    if clocked and kind not in ("gate", "register", "latch"):
+        return "clock tree"
+    for pattern, unit in rules:
+        if re.search(pattern, name):
+            return unit
+    if kind in ("gate", "register", "latch"):
+        return "other"
+    return None
+
+
+def attribute(level, clock_cells, rules, macro_unit, access_unit, roots, port_unit):
+    unit = {}
+    for name, kind in level.kind.items():
+        if kind == "block":
+            continue
+        found = named_unit(name, kind, name in clock_cells, rules, macro_unit)
+        if found:
+            unit[name] = found
+
+    def free(name):
+        return name not in unit and level.kind[name] in ("logic", "buffer", "inverter")
+
+    # Reset and test enable trees, buffers and inverters alone
+    queue = collections.deque(roots)
+    while queue:
+        net = queue.popleft()
+        for name, _ in level.loads.get(net, []):
+            if free(name) and level.kind[name] in ("buffer", "inverter"):
+                unit[name] = "reset and scan enable trees"
+                queue.extend(out for _, out in level.outputs[name])
+
+    # Backward from the registers and macros that a cell feeds. Scan inputs
+    # come last, so that a cell feeding both goes with the data.
+    data, scan = [], []
+    for name, kind in level.kind.items():
+        if kind in ("register", "latch", "gate", "macro") and name in unit:
+            label = access_unit if kind == "macro" else unit[name]
+            for pin, net in level.inputs[name]:
+                if pin != CLOCK_PIN:
+                    (scan if pin in SCAN_PINS else data).append((net, label))
+    queue = collections.deque(data + [(net, "scan and test") for net, _ in scan])
+    while queue:
+        net, label = queue.popleft()
+        name = level.driver.get(net)
+        if name is not None and free(name):
+            unit[name] = label
+            queue.extend((source, label) for _, source in level.inputs[name])
+
+    # Forward from the registers, macros, ports and blocks that drive the
+    # rest, and then from any cell already counted
+    queue = collections.deque()
+    later = []
+    for name, kind in level.kind.items():
+        if kind in ("register", "latch", "gate", "macro") and name in unit:
+            label = access_unit if kind == "macro" else unit[name]
+            queue.extend((net, label) for _, net in level.outputs[name])
+        elif kind == "block":
+            queue.extend((net, "channel repeaters") for _, net in level.outputs[name])
+        elif name in unit and unit[name] not in ("spares", "decap, tie and fill"):
+            later.extend((net, unit[name]) for _, net in level.outputs[name])
+    queue.extend((bit, port_unit) for bit in level.input_ports)
+    queue.extend(later)
+    while queue:
+        net, label = queue.popleft()
+        for name, _ in level.loads.get(net, []):
+            if free(name):
+                unit[name] = label
+                queue.extend((out, label) for _, out in level.outputs[name])
+
+    for name, kind in level.kind.items():
+        if kind != "block" and name not in unit:
+            unit[name] = "other"
+    return unit
+
+
+# ============================================================================
+# Flop census
+# ============================================================================
+
+def register_group(name):
+    return re.sub(r"(\[\d+\])+$", "", re.sub(r"\$.*$", "", name))
+
+
+def clock_source(level, name):
+    """The port, gate or constant that a register's clock pin comes from."""
+    net = dict(level.inputs[name]).get(CLOCK_PIN)
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = level.driver.get(net)
+        if driver is None:
+            return ("port", net) if net in level.input_ports else ("open", net)
+        kind = level.kind[driver]
+        if kind in ("buffer", "inverter"):
+            net = next((source for _, source in level.inputs[driver]), None)
+            continue
+        if kind == "gate":
+            return ("gate", driver)
+        if kind == "tie":
+            return ("tied", driver)
+        return ("logic", driver)
+    return ("constant", net)
+
+
+def census(level):
+    flops = [name for name, kind in level.kind.items() if kind == "register"]
+    latches = [name for name, kind in level.kind.items() if kind == "latch"]
+    sources = {name: clock_source(level, name) for name in flops}
+    gates = {name: [] for name, kind in level.kind.items() if kind == "gate"}
+    for name, (kind, where) in sources.items():
+        if kind == "gate":
+            gates[where].append(name)
+    return flops, latches, sources, gates
+
+
+# ============================================================================
+# Tables
+# ============================================================================
+
+def table(headings, rows):
+    cells = [[str(value) for value in row] for row in [headings, *rows]]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(headings))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(value.ljust(width) for value, width in zip(cells[0], widths)).rstrip(), rule]
+    for row in cells[1:]:
+        lines.append(" ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def mw(watts):
+    return f"{watts * 1e3:.3f}"
+
+
+def title(text, mark):
+    return f"{text}\n{mark * len(text)}"
+
+
+def short_groups(groups):
+    if not groups:
+        return "none"
+    prefixes = {group.rsplit(".", 1)[0] for group in groups}
+    if len(groups) > 1 and len(prefixes) == 1:
+        prefix = prefixes.pop()
+        return f"{prefix}.{{{', '.join(group.rsplit('.', 1)[1] for group in groups)}}}"
+    return ", ".join(groups)
+
+
+def gate_pattern(name):
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--limits", nargs="+", required=True)
+    parser.add_argument("--measure", required=True, help="folder with one folder of tables a workload")
+    parser.add_argument("--workloads", nargs="+", required=True)
+    parser.add_argument("--census-workload", default="spread")
+    parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--inputs", nargs="+", default=[], help="files named in the report with their hash")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    measure = pathlib.Path(arguments.measure)
+    out = pathlib.Path(arguments.out)
+    workloads = arguments.workloads
+    if arguments.census_workload not in workloads:
+        raise BreakdownError(f"the census workload {arguments.census_workload} is not run")
+    stated = macro_power(arguments.limits)
+    cells = read_cells(measure / workloads[0] / "cells.tsv")
+
+    # ------------------------------------------------------------------------
+    # Measured tables
+    # ------------------------------------------------------------------------
+
+    power = {}
+    gates_activity = {}
+    clock_pins = {}
+    figures = {}
+    lengths = {}
+    for workload in workloads:
+        folder = measure / workload
+        rows = read_table(folder / "instances.tsv",
+                          ["instance", "cell", "group", "internal_w", "switching_w", "leakage_w"])
+        power[workload] = {row["instance"]: (row["cell"], row["group"],
+                                             *(number(row[f"{kind}_w"], folder / "instances.tsv") for kind in KINDS))
+                           for row in rows}
+        gates_activity[workload] = {
+            row["instance"]: {key: number(row[key], folder / "gates.tsv") for key in row if key != "instance"}
+            for row in read_table(folder / "gates.tsv", ["instance", "clock_density", "enable_density",
+                                                         "enable_duty", "gated_density"])}
+        clock_pins[workload] = {
+            row["instance"]: number(row["clock_internal_w"], folder / "clock_pins.tsv")
+            for row in read_table(folder / "clock_pins.tsv", ["instance", "clock_internal_w", "clock_density"])}
+        summary = dict(line.split() for line in (folder / "summary.txt").read_text().splitlines() if line.strip())
+        if "pins" not in summary or "annotated" not in summary:
+            raise BreakdownError(f"{folder / 'summary.txt'} gives no pin counts")
+        figures[workload] = (bench_figures(folder / "sim.log"), int(summary["annotated"]), int(summary["pins"]))
+        lengths[workload] = run_length_ns(folder / "activity.vcd")
+
+    # ------------------------------------------------------------------------
+    # Levels, units and census
+    # ------------------------------------------------------------------------
+
+    try:
+        slice_module = read_netlist(arguments.slice_netlist)["snoop_slice"]
+        top_module = read_netlist(arguments.top_netlist)["snoop_top"]
+    except (ChainError, KeyError) as error:
+        raise BreakdownError(f"netlist not read: {error}") from None
+    slice_pins = ({port for port, way in slice_module.ports.items() if way == "input"},
+                  {port for port, way in slice_module.ports.items() if way == "output"})
+    slice_level = Level(slice_module, cells, {})
+    top_level = Level(top_module, cells, {"snoop_slice": slice_pins})
+
+    first = power[workloads[0]]
+    clock_cells = {"top": {name for name, row in first.items() if row[1] == "clock" and "/" not in name},
+                   "slice": {name.split("/", 1)[1] for name, row in first.items()
+                             if row[1] == "clock" and name.startswith("u_slice0/")}}
+    slice_roots = ["rst_n", "scan_en", "test_mode"]
+    top_roots = ["scan_en", "test_mode"] + [net for name in top_level.kind
+                                            if re.match(r"u_(link|ahb)_reset_sync\.", name)
+                                            for _, net in top_level.outputs[name]]
+    units = {"slice": attribute(slice_level, clock_cells["slice"], SLICE_NAMES, "way macros", "way macro access",
+                                slice_roots, "feedthrough buffers"),
+             "top": attribute(top_level, clock_cells["top"], TOP_NAMES, "register file macros",
+                              "register file access", top_roots, "port buffers")}
+    levels = {"slice": slice_level, "top": top_level}
+
+    # Every measured instance must be a netlist instance of its level
+    for name in first:
+        context, local = name.split("/", 1) if "/" in name else ("top", name)
+        level = "top" if context == "top" else "slice"
+        if context not in CONTEXTS or local not in units[level]:
+            raise BreakdownError(f"the timer names {name}, which the netlists do not hold")
+
+    def split(name):
+        context, local = name.split("/", 1) if "/" in name else ("top", name)
+        return context, ("top" if context == "top" else "slice"), local
+
+    # ------------------------------------------------------------------------
+    # Sums
+    # ------------------------------------------------------------------------
+
+    # sums[workload][context][key] in watts, with the macros at their stated figures
+    sums = {}
+    unit_sums = {}
+    liberty_macro = {}
+    for workload in workloads:
+        sums[workload] = {context: collections.Counter() for context in CONTEXTS}
+        unit_sums[workload] = {context: collections.Counter() for context in CONTEXTS}
+        liberty_macro[workload] = collections.Counter()
+        for name, (cell, group, internal, switching, leakage) in power[workload].items():
+            context, level, local = split(name)
+            total = internal + switching + leakage
+            entry = sums[workload][context]
+            if group == "macro":
+                if cell not in stated:
+                    raise BreakdownError(f"macro {cell} has no stated power in the limits files")
+                liberty_macro[workload][context] += total
+                entry["macro"] += stated[cell] / 1e3
+                unit_sums[workload][context][units[level][local]] += stated[cell] / 1e3
+                continue
+            entry[group] += internal + switching
+            for kind, value in zip(KINDS, (internal, switching, leakage)):
+                entry[kind] += value
+            unit_sums[workload][context][units[level][local]] += total
+        for context in CONTEXTS:
+            entry = sums[workload][context]
+            entry["logic"] = entry["internal"] + entry["switching"] + entry["leakage"]
+            entry["total"] = entry["logic"] + entry["macro"]
+
+    def block(workload, key):
+        return sum(sums[workload][context][key] for context in CONTEXTS)
+
+    # ------------------------------------------------------------------------
+    # Report
+    # ------------------------------------------------------------------------
+
+    text = []
+    tsv = ["workload\tcontext\tsection\titem\tpower_mw"]
+
+    def record(workload, context, section, item, watts):
+        tsv.append(f"{workload}\t{context}\t{section}\t{item}\t{watts * 1e3:.6f}")
+
+    text += [".. Generated by scripts/power_breakdown.py (make power-breakdown). Do not edit.", "",
+             title("Power breakdown of snoop_top", "="), ""]
+    text += [
+        "Power is taken at the typical corner on the routed netlists of both levels with their extracted "
+        "parasitics, the top's function-mode drivers and loads, and the activity of the locked testbench "
+        "run at gate level on the whole block (top netlist and the slice netlist in all four places) at a "
+        f"clock period of {arguments.period_ns:g} ns. Each slice instance is taken in its own context. "
+        "Activity is counted over the whole run, from reset to the end of the workload, without cell "
+        "delays, so glitches are left out. Every macro counts at the power that the specification states "
+        f"({', '.join(f'{name} {value:g} mW' for name, value in sorted(stated.items()))}) in place of "
+        "its Liberty power.", ""]
+
+    text += [title("1 Inputs and workloads", "-"), "",
+             "The databases and the workloads are listed below.", ""]
+    text.append(table(["File", "SHA-256 (first 12)"], [[path, digest(path)] for path in arguments.inputs]))
+    text.append("")
+    rows = []
+    for workload in workloads:
+        bench, annotated, pins = figures[workload]
+        shown = ", ".join(f"{key} {value}" for key, value in bench) or "none"
+        rows.append([f"test={workload}", f"{lengths[workload]:.1f}",
+                     f"{lengths[workload] / arguments.period_ns:.0f}",
+                     f"{100.0 * annotated / pins:.1f} % of {pins}", shown])
+    text.append(table(["Run", "Length (ns)", "Cycles", "Pins annotated", "Bench figures"], rows))
+    text.append("")
+
+    # Contexts by group and kind
+    section = 2
+    text += [title(f"{section} Power by context", "-"), "",
+             "The block's power is the top's own logic, the slice in each of its four contexts and the "
+             "macros. Clock, sequential and combinational power are internal and switching power; leakage "
+             "is that of the logic. All figures are in mW.", ""]
+    names = {"top": "top's own logic", **{slice: slice for slice in SLICES}}
+    for workload in workloads:
+        rows = []
+        kind_rows = []
+        for context in CONTEXTS + ["block"]:
+            values = ({key: block(workload, key) for key in [*GROUPS, "macro", "leakage", *KINDS, "logic", "total"]}
+                      if context == "block" else sums[workload][context])
+            label = names.get(context, "block")
+            rows.append([label, *(mw(values[key]) for key in [*GROUPS, "macro", "leakage", "total"])])
+            kind_rows.append([label, *(mw(values[key]) for key in [*KINDS, "logic", "macro", "total"])])
+            for key in [*GROUPS, "macro", "leakage", *KINDS, "logic", "total"]:
+                record(workload, context, "context", key, values[key])
+        text += [f"At ``test={workload}``, by group:", ""]
+        text.append(table(["Context", "Clock", "Sequential", "Combinational", "Macro", "Leakage", "Total"], rows))
+        text += ["", f"At ``test={workload}``, by kind:", ""]
+        text.append(table(["Context", "Internal", "Switching", "Leakage", "Logic", "Macro", "Total"], kind_rows))
+        text.append("")
+
+    section += 1
+    focus = workloads[0]
+    text += [title(f"{section} Macro power by Liberty", "-"), "",
+             "The macros' Liberty power, which the tables above replace by the stated figures, is given "
+             "below for each context (mW). Sign-off counts each macro at its Liberty power and the stated "
+             f"figure together, so the last column gives each context at ``test={focus}`` that way, to be "
+             "compared with sign-off's figures.", ""]
+    rows = []
+    for context in CONTEXTS:
+        entry = sums[focus][context]
+        rows.append([names[context], *(mw(liberty_macro[workload][context]) for workload in workloads),
+                     mw(entry["macro"]), mw(entry["total"] + liberty_macro[focus][context])])
+    text.append(table(["Context", *(f"Liberty at {workload}" for workload in workloads),
+                       "Stated", f"Sign-off's sum at {focus}"], rows))
+    text.append("")
+    for workload in workloads:
+        for context in CONTEXTS:
+            record(workload, context, "liberty macro", "macro", liberty_macro[workload][context])
+
+    # Units
+    section += 1
+    text += [title(f"{section} Power by unit", "-"), "",
+             "Registers, clock gates and macros are counted by their RTL names. A cell that synthesis or "
+             "repair named on its own is counted with the nearest register or macro that it feeds, and a "
+             "cell that feeds none with the register, macro or port that drives it. Buffers and inverters "
+             "that spread the reset, scan enable and test mode are counted apart. Figures are in mW.", ""]
+    for level, order, contexts in (("slice", SLICE_ORDER, SLICES), ("top", TOP_ORDER, ["top"])):
+        local = units[level]
+        count = collections.Counter(local.values())
+        flops = collections.Counter(local[name] for name, kind in levels[level].kind.items()
+                                    if kind == "register" and name in local)
+        missing = set(count) - set(order)
+        if missing:
+            raise BreakdownError(f"units without a row: {', '.join(sorted(missing))}")
+        if level == "slice":
+            for workload in workloads:
+                rows = []
+                for name in order:
+                    values = [unit_sums[workload][context][name] for context in contexts]
+                    for context, value in zip(contexts, values):
+                        record(workload, context, "unit", name, value)
+                    if count[name]:
+                        rows.append([name, count[name], flops[name], *(mw(value) for value in values),
+                                     mw(sum(values))])
+                text += [f"The slice's units at ``test={workload}``, in each context:", ""]
+                text.append(table(["Unit", "Cells", "Flops", *contexts, "Four slices"], rows))
+                text.append("")
+        else:
+            rows = []
+            for name in order:
+                values = [unit_sums[workload]["top"][name] for workload in workloads]
+                for workload, value in zip(workloads, values):
+                    record(workload, "top", "unit", name, value)
+                if count[name]:
+                    rows.append([name, count[name], flops[name], *(mw(value) for value in values)])
+            text += ["The top's own units in each workload:", ""]
+            text.append(table(["Unit", "Cells", "Flops", *(f"test={workload}" for workload in workloads)], rows))
+            text.append("")
+
+    # Census
+    section += 1
+    focus = arguments.census_workload
+    text += [title(f"{section} Flop census", "-"), "",
+             "A flop is clocked every cycle when its clock pin is reached from a clock port through buffers "
+             "and inverters alone. The other flops sit behind a clock gate or have a tied clock (spare flops). "
+             "Latches are the scan lockup latches.", ""]
+    census_tsv = ["level\tcontext\tgate\tregister_group\tflops\tenable_duty\tgated_pulses_per_cycle"]
+    results = {level: census(levels[level]) for level in ("slice", "top")}
+    rows = []
+    for level in ("slice", "top"):
+        flops, latches, sources, gates = results[level]
+        kinds = collections.Counter(kind if kind != "port" else f"port {where}" for kind, where in sources.values())
+        other = sum(count for kind, count in kinds.items() if kind not in ("port clk", "port hclk", "gate", "tied"))
+        rows.append([level, len(flops), kinds.get("port clk", 0), kinds.get("port hclk", 0), kinds.get("gate", 0),
+                     sum(1 for members in gates.values() if members), kinds.get("tied", 0), other, len(latches)])
+    text.append(table(["Level", "Flops", "Every cycle on clk", "Every cycle on hclk", "Behind gates", "Gates",
+                       "Tied clock", "Other clock", "Latches"], rows))
+    text.append("")
+
+    def context_of(level):
+        return SLICES if level == "slice" else ["top"]
+
+    def full(context, name):
+        return name if context == "top" else f"{context}/{name}"
+
+    # Flops clocked every cycle, by register group
+    text += [f"The flops clocked every cycle, by register group, with the internal power of their clock pins "
+             f"at ``test={focus}`` (mW; for the slice, the sum of its four contexts). Groups of fewer than "
+             f"{SMALL_GROUP} flops are joined for each unit.", ""]
+    for level in ("slice", "top"):
+        flops, latches, sources, gates = results[level]
+        groups = collections.defaultdict(list)
+        for name, (kind, where) in sources.items():
+            if kind == "port":
+                groups[register_group(name)].append(name)
+        joined = collections.defaultdict(list)
+        for group, members in groups.items():
+            watts = sum(clock_pins[focus].get(full(context, name), 0.0)
+                        for context in context_of(level) for name in members)
+            record(focus, level, "ungated clock pins", group, watts)
+            if len(members) < SMALL_GROUP:
+                group = f"{units[level][members[0]]}, smaller groups"
+            joined[group].append((len(members), watts))
+        rows = []
+        for group, parts in sorted(joined.items(), key=lambda item: -sum(count for count, _ in item[1])):
+            rows.append([group, sum(count for count, _ in parts), mw(sum(watts for _, watts in parts))])
+        text += [f"Level {level}:", ""]
+        text.append(table(["Register group", "Flops", "Clock pins"], rows))
+        text.append("")
+
+    # Gates
+    text += [f"Each clock gate with the registers it serves and its enable duty, the share of time that the "
+             f"enable is high, at ``test={focus}``. Gates that a generate loop repeats share a row, with the "
+             "mean and the range of the duty over them. The gated clock's pulses a cycle, gate by gate, are in "
+             "census.tsv.", ""]
+    for level in ("slice", "top"):
+        flops, latches, sources, gates = results[level]
+        contexts = context_of(level)
+        patterns = collections.defaultdict(list)
+        for gate in sorted(gates):
+            patterns[gate_pattern(gate)].append(gate)
+        rows = []
+        for pattern, members in patterns.items():
+            counts = [len(gates[gate]) for gate in members]
+            groups = sorted({gate_pattern(register_group(flop)) for gate in members for flop in gates[gate]})
+            cells_text = [pattern, len(members), short_groups(groups),
+                          f"{min(counts)}" if min(counts) == max(counts) else f"{min(counts)}-{max(counts)}"]
+            for context in contexts:
+                duties, pulses = [], []
+                for gate in members:
+                    activity = gates_activity[focus].get(full(context, gate))
+                    if activity is None:
+                        raise BreakdownError(f"no activity of the gate {full(context, gate)}")
+                    duties.append(activity["enable_duty"])
+                    pulse = activity["gated_density"] / activity["clock_density"] if activity["clock_density"] else 0
+                    pulses.append(pulse)
+                    census_tsv.append(f"{level}\t{context}\t{gate}\t{', '.join(sorted({register_group(flop) for flop in gates[gate]}))}"
+                                      f"\t{len(gates[gate])}\t{activity['enable_duty']:.4f}\t{pulse:.4f}")
+                mean = sum(duties) / len(duties)
+                shown = f"{mean:.3f}" if len(duties) == 1 else f"{mean:.3f} ({min(duties):.3f}-{max(duties):.3f})"
+                cells_text.append(shown)
+            rows.append(cells_text)
+        headings = ["Gate", "Gates", "Register group", "Flops each", *(f"Duty {context}" for context in contexts)]
+        text += [f"Level {level}:", ""]
+        text.append(table(headings, rows))
+        text.append("")
+
+    # Clock power
+    text += [f"Clock power at ``test={focus}`` (mW): the clock tree (buffers and inverters on the clock "
+             "network), the gates, and the internal power of the flops' clock pins, ungated and gated.", ""]
+    rows = []
+    for context in CONTEXTS:
+        level = "top" if context == "top" else "slice"
+        flops, latches, sources, gates = results[level]
+        tree = unit_sums[focus][context]["clock tree"]
+        gate_power = sum(sum(power[focus][full(context, gate)][2:]) for gate in gates)
+        ungated = sum(clock_pins[focus].get(full(context, name), 0.0)
+                      for name, (kind, _) in sources.items() if kind == "port")
+        gated = sum(clock_pins[focus].get(full(context, name), 0.0)
+                    for name, (kind, _) in sources.items() if kind == "gate")
+        rows.append([names[context], mw(tree), mw(gate_power), mw(ungated), mw(gated), mw(tree + gate_power + ungated + gated)])
+        for item, value in (("clock tree", tree), ("gates", gate_power), ("ungated clock pins", ungated),
+                            ("gated clock pins", gated)):
+            record(focus, context, "clock", item, value)
+    text.append(table(["Context", "Clock tree", "Gates", "Ungated clock pins", "Gated clock pins", "Sum"], rows))
+    text.append("")
+
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "breakdown.rst").write_text("\n".join(text))
+    (out / "breakdown.tsv").write_text("\n".join(tsv) + "\n")
+    (out / "census.tsv").write_text("\n".join(census_tsv) + "\n")
+    print(f"POWER BREAKDOWN written to {out / 'breakdown.rst'}: block {mw(block(workloads[0], 'total'))} mW "
+          f"at {workloads[0]}, of which macros {mw(block(workloads[0], 'macro'))} mW")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (BreakdownError, OSError, ValueError) as error:
+        print(f"POWER BREAKDOWN FAIL: {error}")
+        sys.exit(1)
