@@ -63,3 +63,15 @@ power-breakdown:
 	  --limits signoff/snoop_slice.limits.toml signoff/snoop_top.limits.toml \
 	  --measure $(POWER_DIR) --workloads $(POWER_WORKLOADS) --period-ns $(POWER_PERIOD_NS) \
 	  --inputs $(POWER_DATABASES) --out $(POWER_DIR)
+
+# =============================================================================
+# Power target
+# =============================================================================
+
+# Release 1.3 cuts the block's logic power at test=spread to at most this
+# figure (mW), set from the base's breakdown in run 055
+POWER_TARGET_MW ?= 9.9
+
+.PHONY: power-target
+power-target: power-breakdown
+	@python3 scripts/power_target.py $(POWER_DIR)/breakdown.tsv spread $(POWER_TARGET_MW)
