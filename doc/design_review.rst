@@ -328,3 +328,80 @@ it and its status.
      - ``make eco-check-routed`` (``band_m6_free``) on both patched layouts
      - covered, run 051
 
+
+3 Release 1.3
+=============
+
+The plan of release 1.3 (*Snoop-invalidate responder: specification*,
+section 10) was reviewed against the release 1.2 RTL, the patch of
+engineering change 1 and runs 051 to 054 before the change was made. The
+review showed five faults (R15 to R19), each fixed in the plan. The runs
+named are run 055, the base and its power breakdown, and run 056, the
+levers and the whole sign-off of release 1.3 (``runs/``).
+
+The table gives each case with its severity, its fix, the test that covers
+it and its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 26 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Status
+   * - R15
+     - The slice ORs its credit into the response launch register every
+       cycle, with or without a valid response, and the top counts a credit
+       without valid. Holding every field but valid while valid is low
+       drops the initial credits after each link reset, so ``cmd_ready``
+       never rises, and a held 1 in a station is counted every idle cycle.
+     - serious
+     - Credit is a control bit that loads every cycle, like valid, in the
+       slice's launch register, the stations and the top's response
+       register.
+     - ``+test=link_reset`` and ``+test=credits`` of the locked bench, and
+       ``make held-check``, whose assertions also hold that valid and
+       credit are never held
+     - CHECK_R15
+   * - R16
+     - With the compare-stage registers gated to probes, a line write
+       behind a scrubbing probe takes the probe's hit, error and way, and
+       goes to the probe's way in its state, or is dropped.
+     - serious
+     - The compare-stage registers load for every item in the stage. Only
+       the raw and correction registers skip line writes, as in release
+       1.2.
+     - ``+test=scrub_update`` of the locked bench, and ``make held-check``
+     - CHECK_R16
+   * - R17
+     - A clock gate on the credit counters takes its enable from the order
+       head, on the top's worst path, and saves little, since each counter
+       loads on about 44 % of cycles at ``spread``.
+     - serious
+     - The credit counters stay ungated. The order head's fanout is cut
+       for the credit path, and judged with the gates in place.
+     - The credit path's slack at SS in the run 056 record
+     - CHECK_R17
+   * - R18
+     - A cut of 15 % fixed before any breakdown may rest on no lever,
+       because release 1.2 already gates most flops and threshold swaps
+       reach only the SLVT cells.
+     - serious
+     - The breakdown and the census of ungated flops come first, on the new
+       base, and the target is set from what they show is reachable, with
+       the figure that each lever must remove.
+     - ``make power-breakdown`` on the base and the target in the run 055
+       record, ``make power-target``
+     - CHECK_R18
+   * - R19
+     - The slice's power is taken in slice 0's context, which carries three
+       live feedthrough lanes each way, and the top counts it four times,
+       so the bus lever's saving would show about twice over.
+     - serious
+     - The slice's power is taken in each of its four contexts, the block's
+       as the top's own logic plus the four contexts.
+     - ``make power-breakdown``, section 2 of its report
+     - CHECK_R19

@@ -637,3 +637,41 @@ The design is signed off when both levels report SIGNOFF PASS and the own
 checks pass. Until then each miss stands in ``tb/pending`` with its
 figure. The macros have typical timing views only and take 10% derates, so
 every figure that rests on a macro path is an estimate.
+
+10 Power
+========
+
+Power is taken at TT on the routed netlists of both levels with their
+extracted parasitics, on the gate-level ``test=spread`` run at the link
+clock's period of 1.2412 ns. The sign-off command counts each macro at its
+Liberty power and at the stated figure together (2.0 mW for a single-port
+way macro, 2.5 mW for a register file). ``make power-breakdown`` counts
+each macro at its stated figure alone, takes each slice instance in its own
+context and splits the logic by group, unit and clock gate, at ``spread``,
+``shared`` and ``latency``.
+
+The base of release 1.3 (run 055) takes 169.7 mW by the sign-off command's
+count and 82.6 mW by the breakdown's, of which the macros' stated figures
+are 71.5 mW and the logic 11.1 mW. The rest of the sign-off figure is the
+macros' Liberty power (87.1 mW), drawn by their clock pins at every edge.
+The macro clocks are not gated, because the bench's stored-bit faults act
+at an idle macro edge. Of the logic, 7.5 mW is clock power.
+
+Release 1.3 holds the block's logic power at ``spread`` to at most 9.9 mW
+(``make power-target``). The levers and what each must remove are listed
+below, with the figures that call for them in run 055.
+
+============== ============================================================ ===============
+Lever          Registers                                                    Must remove
+============== ============================================================ ===============
+buses          stations, top response register, slice input and launch      0.7 mW
+               registers: fields held while valid is low
+clock          probe queue pointers and occupancy, sweep counter, pending   0.5 mW
+               table sequence numbers, register block and AHB words
+cells          threshold and size recovery on paths with slack              none (0.004 mW
+                                                                            a slice, run 055)
+============== ============================================================ ===============
+
+Every narrowed enable has an assertion beside the bench (``make
+held-check``) that a reader never takes the held register while its value
+is stale. Valid and credit load at every edge.
