@@ -40,6 +40,7 @@ snoop_pending_table   top     32-entry pending CAM, age order, credits
 snoop_reconcile       top     merge of each way and compare, registered at the ordering point
 snoop_steer           top     slice order of probes and line updates, slice credits, launch
 snoop_rob             top     reorder buffer macro, completion array, acknowledgment register
+snoop_lane_register   top     bus stations and response register, idle lane fields held
 snoop_regs            top     link-domain registers and error log
 snoop_ahb_slave       top     AHB-Lite slave and its four-phase handshake (hclk domain)
 snoop_slice           slice   slice top, feedthrough lanes, input and response registers
@@ -120,6 +121,11 @@ Bits     Field       Description
 
 Kind 3 is not sent by this top and a slice takes no action on it.
 
+Bits 71:1 are meaningful only while valid is set. The launch register, the
+station and the slice's input register load them only with a valid bit,
+so an idle lane keeps its last item and does not toggle. The valid bit
+loads at every edge.
+
 4.2 Response lane
 -----------------
 
@@ -142,6 +148,12 @@ Bits     Field          Description
 34:28    log_syndrome   syndrome of that way
 39:35    zero           always 0
 ======== ============== ===============================================================
+
+Valid and credit load at every edge in the slice's launch register, the
+station and the top's response register, because a credit is returned
+without a valid response. The other fields load only with a valid
+response and hold their last value while valid is low, so every reader
+takes them together with valid.
 
 4.3 Slice ports and feedthroughs
 --------------------------------

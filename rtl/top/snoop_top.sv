@@ -273,12 +273,14 @@ module snoop_top
   );
 
   // Command station at the east edge of the top region, lane n for slice n
-  snoop_bus_station #(
-    .WIDTH (CMD_BUS)
+  snoop_lane_register #(
+    .LANES      (NUM_SLICES),
+    .LANE_WIDTH (LANE_CMD)
   ) u_cmd_station (
-    .clk      (clk),
-    .data_in  (launch_lanes),
-    .data_out (cmd_station_lanes)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .data_in     (launch_lanes),
+    .data_out    (cmd_station_lanes)
   );
 
   // ==========================================================================
@@ -386,12 +388,15 @@ module snoop_top
   );
 
   // Response station at the east edge of the top region
-  snoop_bus_station #(
-    .WIDTH (RSP_BUS)
+  snoop_lane_register #(
+    .LANES      (NUM_SLICES),
+    .LANE_WIDTH (LANE_RSP),
+    .CREDIT_BIT (LR_CREDIT_BIT)
   ) u_rsp_station (
-    .clk      (clk),
-    .data_in  (west_rsp[0]),
-    .data_out (rsp_station_lanes)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .data_in     (west_rsp[0]),
+    .data_out    (rsp_station_lanes)
   );
 
   // ==========================================================================
@@ -411,6 +416,7 @@ module snoop_top
   // carry what the slices drove before their reset
   snoop_response u_response (
     .clk                 (clk),
+    .test_enable         (scan_en),
     .enable              (sweep_done),
     .station_lanes       (rsp_station_lanes),
     .credit_return       (credit_return),
