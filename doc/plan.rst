@@ -314,6 +314,38 @@ runs east in the top's M6 band at the south edge, and a clock repeater in
 each channel drives the slice's ``clk`` pin. Every clock gate sits behind
 ``snoop_clock_gate`` and has a test enable.
 
+The register groups behind clock gates are listed below with the condition
+that opens each gate. The gates of the queue pointers, the sweep counter,
+the bus fields, the register block and the AHB slave open on conditions
+taken straight from registers, or from a shallow decode of registers and
+ports, so that each meets its setup at SS with margin.
+
+===================================== ========== =========================================================
+Group                                 Level      Gate opens on
+===================================== ========== =========================================================
+probe queue entry                     slice      push into that entry
+probe queue pointers and occupancy    slice      valid input, any occupied entry, or reset
+input register fields                 slice      valid bit of command lane 0 at the west edge
+read and compare items                slice      issue, and an item in the compare stage
+raw words and correction registers    slice      a probe in the read and correction stages
+write-back registers                  slice      an item in the write-back stage, or reset
+response launch register fields       slice      a result in the write-back stage
+sweep counter                         slice      sweep running, or reset
+pending table entry and its sequence  top        allocation of that entry
+command launch data                   top        probe or line write launched on the lane
+command and response station fields   top        valid bit of the lane at the station input
+response register fields              top        valid bit of the lane at the station output
+completion array slot                 top        slot written by a probe result
+register read data                    top        register access taken from the AHB side
+error log                             top        error report, a write to ERR_STATUS, or reset
+scratch register                      top        write to SCRATCH, or reset
+AHB address, write data, read data    top        address phase, request raised, acknowledge seen (hclk)
+===================================== ========== =========================================================
+
+Every other flop is clocked at every edge. The slice credit counters of
+the top are among them, because their load condition lies on the top's
+longest path.
+
 6.2 Clock domain crossings
 --------------------------
 

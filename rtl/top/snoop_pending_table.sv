@@ -153,7 +153,8 @@ module snoop_pending_table
     );
 
     always_ff @(posedge gated_clk) begin
-      data_q <= upd_data;
+      data_q        <= upd_data;
+      sequence_q[i] <= arrival_count_q[upd_data[UPDL_SET_LSB-1:UPDL_SLICE_LSB]];
     end
 
     assign entry_q[i] = data_q;
@@ -199,7 +200,6 @@ module snoop_pending_table
       if (allocate[i]) begin
         superseded_q[i] <= 1'b0;
         sent_q[i]       <= 1'b0;
-        sequence_q[i]   <= arrival_count_q[upd_data[UPDL_SET_LSB-1:UPDL_SLICE_LSB]];
       end else begin
         superseded_q[i] <= superseded_q[i] || supersede[i];
         sent_q[i]       <= sent_q[i] || (line_send && line_select[i]);

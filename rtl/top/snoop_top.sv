@@ -464,6 +464,7 @@ module snoop_top
   snoop_regs u_regs (
     .clk                 (clk),
     .rst_n               (link_rst_n),
+    .test_enable         (scan_en),
     .block_ready         (block_ready),
     .update_dropped      (update_dropped),
     .bad_command         (bad_command),
@@ -488,6 +489,7 @@ module snoop_top
   snoop_ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .rst_n         (ahb_rst_n),
+    .test_enable   (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
