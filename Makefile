@@ -193,7 +193,7 @@ signoff: signoff-snoop_top $(OWN_CHECKS) views bus-plan cell-count
 
 # Both levels are built to GDS and checked, short of the whole sign-off run,
 # which needs up to 36 GB
-CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xprop \
+CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xprop held-check \
             place-snoop_slice check-placed-snoop_slice check-floorplan-snoop_slice \
             early-snoop_slice gds-snoop_slice equiv-snoop_slice abstract-snoop_slice \
             synth-snoop_top early-snoop_top gds-snoop_top \

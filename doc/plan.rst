@@ -568,7 +568,72 @@ bus latency                 exactly two cycles each way between the top and ever
 floorplan check             utilization, keep-outs, pin sides, macro orientation, chains,
                             routing layers, reserved M6 band, channels of 10 um at most,
                             SLVT share of 28% at most
+held registers              every bench run with the held-register assertions of section 8.4
 =========================== =====================================================================
+
+8.4 Held registers
+------------------
+
+Release 1.3 narrows the load enables of the bus registers and moves the
+register groups of section 6.1 behind clock gates, so a field can hold a
+value from an earlier cycle. Each group has a check module in
+``tests/assertions``, bound into the design by ``binds.sv``. The module
+keeps a copy of the register that loads as in release 1.2 (the bus
+registers at every edge, the other groups under their release 1.2
+condition) and asserts that the register equals its copy in every cycle
+where a reader takes it. Valid and credit bits are compared at every edge,
+because they must not hold.
+
+The assertions are listed below with the condition under which the reader
+takes each register. Lane conditions apply to each lane alone.
+
+=========================== ========================================== ==================================================
+Assertion                   Register                                   Reader takes it when
+=========================== ========================================== ==================================================
+command_station_valid       command station, valid bit                 every edge
+command_station_fields      command station, bits 71:1                 the lane's valid bit is set at the station output
+                                                                       (slice input register)
+response_station_control    response station, valid and credit         every edge
+response_station_fields     response station, other bits               the lane's valid bit is set at the station output
+                                                                       (top response register)
+response_station_completion response station, bits 16:2                the top's sweep is done, valid is set and kind
+                                                                       is 0 (completion array)
+response_register_control   top response register, valid and credit    every edge
+response_register_kind      top response register, kind                the top's sweep is done and valid is set
+response_register_flags     top response register, bits 16:15          a probe result is decoded
+response_register_log       top response register, bits 34:18          a probe result reports an error
+slice_input_valid           slice input register, valid bit            every edge
+slice_input_push            slice input register, bits 71:1            the command is pushed into the probe queue
+slice_input_bypass          slice input register, bits 71:1            the command issues with the queue empty (read
+                                                                       item register and way address)
+slice_response_control      slice response launch register, valid and  every edge
+                            credit
+slice_response_fields       slice response launch register, other bits valid is set (response station)
+probe_queue_pointers        probe queue occupancy, write and read      every edge
+                            pointers
+sweep_state                 slice sweep flag                           every edge
+sweep_set                   slice sweep set                            the sweep writes every way
+pending_sequence            sequence number of a pending table entry   the entry is valid and holds a line update
+register_read_data          register read data (``clk``)               the AHB side takes it after the acknowledge
+register_error_log          ``ERR_LOG``                                a read of ``ERR_LOG`` is taken
+register_scratch            ``SCRATCH``                                a read of ``SCRATCH`` is taken
+ahb_address                 AHB address and write flag (``hclk``)      the link side takes the request
+ahb_write_data              AHB write data (``hclk``)                  the link side takes a write
+ahb_read_data               AHB read data (``hclk``)                   the data phase of a read ends
+=========================== ========================================== ==================================================
+
+The result, hit, way and state fields of the top response register have no
+reader, since the completion array takes them from the station.
+
+``make held-check`` runs every bench run of the top's design description
+in the simulator with the modules bound. It passes when every run ends
+with ``BENCH PASS`` and no assertion fails, and when every assertion has
+passed at least once over the runs, because an assertion whose reader
+never acts proves nothing. ``HELD_RTL`` names another RTL folder, and
+``HELD_FAULT`` a patch that is applied to a copy of ``rtl/``. The patches
+in ``tests/faults`` tie the gate of command lane 3 at the station low and
+delay the gate of the slice's response launch fields by one edge, and fire
+``command_station_fields`` and ``slice_response_fields``.
 
 9 Sign-off
 ==========
