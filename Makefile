@@ -39,7 +39,7 @@ BLOCK_LIBS_snoop_top := build/snoop_slice/layout/snoop_slice_slow.lib
 CI_STAGE_snoop_slice ?= 2_place
 
 # Own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := bus-latency xprop slvt-share check-routed check-spares flat-timing scan-shift view-check power-target
+OWN_CHECKS := bus-latency xprop held-check slvt-share check-routed check-spares flat-timing scan-shift view-check power-target
 
 include tools/tools.mk
 include flow/flow.mk
