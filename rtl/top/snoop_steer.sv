@@ -69,9 +69,13 @@ module snoop_steer
 
   assign target = recon_command.ea[8:7];
 
+  // A line grant is charged to the count one edge late, through
+  // line_launch_q, which keeps the grant's path from the pending table's
+  // order head out of the counters. Until then the count still holds that
+  // credit, so one is taken off wherever the count is read.
   for (genvar n = 0; n < NUM_SLICES; n++) begin : g_order
-    assign has_credit[n]    = credit_count_q[n] != '0;
-    assign full_credit[n]   = credit_count_q[n] == CREDIT_WIDTH'(PROBE_DEPTH);
+    assign has_credit[n]    = credit_count_q[n] > CREDIT_WIDTH'(line_launch_q[n]);
+    assign full_credit[n]   = credit_count_q[n] == CREDIT_WIDTH'(PROBE_DEPTH) + CREDIT_WIDTH'(line_launch_q[n]);
     assign fence_reached[n] = line_send_count[n] == recon_fence;
     assign probe_waiting[n] = recon_valid && !recon_command.reject && target == n;
 
@@ -148,7 +152,7 @@ module snoop_steer
       end else begin
         line_launch_q[n]  <= line_grant[n];
         launch_valid_q[n] <= probe_go[n] || line_launch_q[n];
-        credit_count_q[n] <= credit_count_q[n] - CREDIT_WIDTH'(probe_go[n] || line_grant[n]) + CREDIT_WIDTH'(credit_return[n]);
+        credit_count_q[n] <= credit_count_q[n] - CREDIT_WIDTH'(probe_go[n] || line_launch_q[n]) + CREDIT_WIDTH'(credit_return[n]);
       end
     end
 
