@@ -35,7 +35,8 @@ module snoop_tag_pipe
     end
   end
 
-  // Every way is written at every edge of the sweep, 128 cycles in all
+  // Every way is written at every edge of the sweep, 128 cycles in all.
+  // The counter is clocked only in reset and while the sweep runs.
   snoop_clock_gate u_sweep_gate (
     .clk        (clk),
     .enable     (sweeping_q || !rst_n),
@@ -47,7 +48,7 @@ module snoop_tag_pipe
     if (!rst_n) begin
       sweeping_q <= 1'b1;
       sweep_set_q <= '0;
-    end else if (sweeping_q) begin
+    end else begin
       sweep_set_q <= sweep_set_q + 1'b1;
       if (sweep_set_q == SET_WIDTH'(LINE_SETS - 1)) begin
         sweeping_q <= 1'b0;
