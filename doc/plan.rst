@@ -343,8 +343,10 @@ AHB address, write data, read data    top        address phase, request raised, 
 ===================================== ========== =========================================================
 
 Every other flop is clocked at every edge. The slice credit counters of
-the top are among them, because their load condition lies on the top's
-longest path.
+the top are among them, because their load condition, the launch of a
+probe, settles late in the cycle. A line grant is charged to its slice's
+counter one edge after the grant, from the registered grant, and the
+credit checks take that credit off the count until then.
 
 6.2 Clock domain crossings
 --------------------------
