@@ -264,8 +264,10 @@ Ports                               Clock    Max (ps)   Min (ps)   Load (fF)
 ``scan_in[4]``, ``scan_out[4]``     hclk     500        0          8
 =================================== ======== ========== ========== =========
 
-Setup to ``scan_out[3:0]`` is false in function mode, because those outputs
-carry only what slice 3's lockup latches pass on the falling edge. Setup is
+Setup to ``scan_out[4:0]`` is false in function mode, because those outputs
+carry only what the lockup latches pass on the falling edge (slice 3's for
+chains 0 to 3, the AHB domain's for chain 4), and they are timed in shift
+mode. Setup is
 signed off at SS and hold at SS and FF, with 5 % on-chip variation. Paths through the macros take 10 % instead and are
 estimates, because the macros have typical views only. The slices' own port
 budgets are internal to the block and are given in

@@ -82,6 +82,10 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
 054   slice equivalence     n/r    n/r    n/r    n/r      0     n/r          ``054-eco-equiv.rst``              patched routed slice proven equal to
                                                                                                                 the patched RTL in full by make, fails
                                                                                                                 on release 1.1's routed slice
+055   slice final           +13.4  0      +9.6   n/r      0     design 5,151 ``055-base-power-breakdown.rst``   release 1.3 base, 35.73 mW by sign-off,
+                                                                                                                1.36 mW of logic by the breakdown
+055   top   final           +51.1  n/r    +12.1  n/r      0     n/r          ``055-base-power-breakdown.rst``   block logic 11.10 mW at spread, target
+                                                                                                                set at 9.9 mW
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
