@@ -180,14 +180,15 @@ register. Case analysis alone does not show it, because the timer keeps the
 SI setup check of a scan flop whatever ``scan_en`` holds. Hold to
 ``scan_out`` stays checked.
 
-At the top, setup to ``scan_out[4]`` is also false in function mode from
-release 1.3 on. That output carries only what the AHB domain's lockup latch
-passes on the falling edge of ``hclk``, through the four slices' chain 4
-feedthroughs, and nothing samples it outside shift mode, which times it.
-Each slice's view gives that feedthrough 73 to 86 ps in release 1.3,
-against 53 to 60 ps in release 1.1, because its output buffer sits 34 um
-from the ``scan_out[4]`` pin and the view lumps that wire onto the pin, so
-the half-cycle path fell 3.8 ps short of its 500 ps budget (run 056).
+At the top, ``scan_out[4]`` takes 310 ps outside from release 1.3 on, as
+the other chain outputs do, in place of a quarter of the AHB period. That
+output carries only what the AHB domain's lockup latch passes on the
+falling edge of ``hclk``, through the four slices' chain 4 feedthroughs,
+so its path is half a period long. Each slice's view gives that
+feedthrough 73 to 86 ps in release 1.3, against 53 to 60 ps in release
+1.1, because the slice's input buffer of chain 4 is placed 12.6 um from
+its pin and the view lumps that wire onto the pin, and the path fell
+3.8 ps short of the 500 ps budget (run 056).
 
 8 Top ports
 ===========

@@ -261,13 +261,14 @@ Ports                               Clock    Max (ps)   Min (ps)   Load (fF)
 ``scan_en``, ``test_mode``          clk      310        0
 ``scan_in[3:0]``                    clk      310        0
 ``scan_out[3:0]``                   clk      310        0          8
-``scan_in[4]``, ``scan_out[4]``     hclk     500        0          8
+``scan_in[4]``                      hclk     500        0
+``scan_out[4]``                     hclk     310        0          8
 =================================== ======== ========== ========== =========
 
-Setup to ``scan_out[4:0]`` is false in function mode, because those outputs
-carry only what the lockup latches pass on the falling edge (slice 3's for
-chains 0 to 3, the AHB domain's for chain 4), and they are timed in shift
-mode. Setup is
+Setup to ``scan_out[3:0]`` is false in function mode, because those outputs
+carry only what slice 3's lockup latches pass on the falling edge.
+``scan_out[4]`` carries what the AHB domain's lockup latch passes on the
+falling edge of ``hclk`` and takes 310 ps outside from release 1.3 on. Setup is
 signed off at SS and hold at SS and FF, with 5 % on-chip variation. Paths through the macros take 10 % instead and are
 estimates, because the macros have typical views only. The slices' own port
 budgets are internal to the block and are given in
@@ -466,15 +467,18 @@ instances, because they are one master.
 12.2 Hand-off views of release 1.2
 ----------------------------------
 
+Release 1.2's views are rebuilt from its own commit ``b392bbf``, whose
 ``make eco-views`` writes the views of both patched levels to
 ``build/eco/views/snoop_top/`` and ``build/eco/views/snoop_slice/``, the
-same files as section 10.1, with ``build/eco/views/MANIFEST``. The slice's
+same files as section 10.1, with ``build/eco/views/MANIFEST``. From release
+1.3 on the change is part of the RTL, and this checkout holds neither its
+patch nor its ECO configurations (section 13). The slice's
 timing views are written from its patched database one session a corner,
 and the top's from the patched top with those views. Each standalone SDC
 is read back on the patched layout at SS beside the project's constraints.
-These are the views handed off for release 1.2. ``make views`` still
-writes release 1.1's views of the rebuilt base to ``build/views/``, which
-serve only the comparison.
+These were the views handed off for release 1.2. In that commit ``make
+views`` writes release 1.1's views of the rebuilt base to
+``build/views/``, which serve only the comparison.
 
 In run 051 each standalone SDC of the patched levels, read back at SS,
 gave the worst setup and hold of the project's constraints (slice +10.3

@@ -9,6 +9,7 @@ from collections import defaultdict
 import klayout.db as db
 
 SCALE = 1000
+JOIN_REACH = 500
 RECT = re.compile(r"^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 
@@ -103,6 +104,10 @@ for (pin, layer), shapes in pin_shapes.items():
     if not touching.interacting(pins[layer] - shapes).is_empty():
         print(f"lef_clear_pins: metal at {pin} touches another pin and stays an obstruction")
         continue
+    # Only the wire near the pin joins it, so the pin keeps its place at the
+    # edge. A slice's clk pin took 30 um of the clock wire, the router then
+    # aimed at its middle, inside the closed V4 (run 056).
+    touching = touching & shapes.sized(JOIN_REACH)
     obstructions[layer] -= touching
     index = last_rect[(pin, layer)]
     indent = re.match(r"^(\s*)", lines[index]).group(1)
