@@ -39,15 +39,15 @@ SLICE_NAMES = [
     (r"^u_tag_pipe\.g_way\[", "way macros"),
     (r"^u_queue\.", "u_queue"),
     (r"^u_tag_pipe\.(stage_valid_q|read_item_q|compare_item_q|write_slot_q|sweeping_q|sweep_set_q"
-     r"|u_read_item_gate|u_compare_item_gate)", "u_tag_pipe issue and sweep"),
+     r"|u_read_item_gate|u_compare_item_gate|u_sweep_gate)", "u_tag_pipe issue and sweep"),
     (r"^u_tag_pipe\.g_raw\[", "u_tag_pipe raw words"),
     (r"^u_tag_pipe\.(line_data_q|uncorrectable_q|error_\w+_q|compare_set_match_q|writeback_set_match_q"
      r"|u_correct_gate)", "u_tag_pipe correction"),
     (r"^u_tag_pipe\.(hit_select_q|new_state_q|change_q|hit_q|hit_way_q|old_state_q)", "u_tag_pipe compare"),
     (r"^u_tag_pipe\.(writeback_\w+_q|u_writeback_gate)", "u_tag_pipe write-back"),
     (r"^u_tag_pipe\.", "u_tag_pipe other"),
-    (r"^cmd_in_q\[", "cmd_in_q input register"),
-    (r"^rsp_out_q\[", "rsp_out_q launch register"),
+    (r"^(cmd_in_q\[|cmd_valid_q|cmd_field_q\[|u_cmd_gate\.)", "cmd_in_q input register"),
+    (r"^(rsp_out_q\[|rsp_valid_q|rsp_credit_q|rsp_result_q\[|rsp_log_q\[|u_rsp_gate\.)", "rsp_out_q launch register"),
     (r"^scan_", "scan and test"),
 ]
 
