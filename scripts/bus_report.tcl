@@ -286,10 +286,16 @@ if {$step eq "timing"} {
           }
           lappend through -through $pin_object
         }
+        # A clock gate that the lane's valid bit opens is no register of the
+        # lane, so paths that end at one are left out
         set records {}
         foreach path [find_timing_paths {*}$through -path_delay max -group_path_count 1000 \
             -endpoint_path_count 1] {
-          lappend records [path_record $path]
+          set record [path_record $path]
+          if {[string match ICG* [lindex [dict get $record points] end 4]]} {
+            continue
+          }
+          lappend records $record
         }
         if {[llength $records] > 0} {
           dict set candidates $bit $records
