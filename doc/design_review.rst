@@ -365,7 +365,9 @@ it and its status.
      - ``+test=link_reset`` and ``+test=credits`` of the locked bench, and
        ``make held-check``, whose assertions also hold that valid and
        credit are never held
-     - CHECK_R15
+     - covered, run 056: both runs pass on the RTL and on the
+       synthesized and routed netlists, and the 24 assertions of ``make
+       held-check`` pass, each exercised
    * - R16
      - With the compare-stage registers gated to probes, a line write
        behind a scrubbing probe takes the probe's hit, error and way, and
@@ -375,7 +377,8 @@ it and its status.
        the raw and correction registers skip line writes, as in release
        1.2.
      - ``+test=scrub_update`` of the locked bench, and ``make held-check``
-     - CHECK_R16
+     - covered, run 056: ``scrub_update`` passes on the RTL and
+       both netlists
    * - R17
      - A clock gate on the credit counters takes its enable from the order
        head, on the top's worst path, and saves little, since each counter
@@ -384,7 +387,10 @@ it and its status.
      - The credit counters stay ungated. The order head's fanout is cut
        for the credit path, and judged with the gates in place.
      - The credit path's slack at SS in the run 056 record
-     - CHECK_R17
+     - covered, run 056: the counters stay ungated, the order head
+       no longer reaches them, and their worst setup path reads +124.0 ps
+       at SS by the layout tool, against +58.0 ps in release 1.2 and
+       +148.7 ps on release 1.0's order-head path
    * - R18
      - A cut of 15 % fixed before any breakdown may rest on no lever,
        because release 1.2 already gates most flops and threshold swaps
@@ -395,7 +401,8 @@ it and its status.
        the figure that each lever must remove.
      - ``make power-breakdown`` on the base and the target in the run 055
        record, ``make power-target``
-     - CHECK_R18
+     - covered, runs 055 and 056: target 9.9 mW set from the
+       breakdown, 9.299 mW reached
    * - R19
      - The slice's power is taken in slice 0's context, which carries three
        live feedthrough lanes each way, and the top counts it four times,
@@ -404,4 +411,5 @@ it and its status.
      - The slice's power is taken in each of its four contexts, the block's
        as the top's own logic plus the four contexts.
      - ``make power-breakdown``, section 2 of its report
-     - CHECK_R19
+     - covered, runs 055 and 056: the slice's logic takes 1.02 to
+       1.11 mW over its four contexts at ``spread`` in release 1.3

@@ -20,7 +20,9 @@ of its link.
 The ports, formats, registers and ordering rules are given in
 *Snoop-invalidate responder: interface*. Figures in these notes come from
 run 049, the whole sign-off run of both levels that recorded the figures of
-release 1.1 (commit ``163070a``), unless another run is named. Both levels
+release 1.1 (commit ``163070a``), unless another run is named. Section 13
+gives the figures of release 1.3 (run 056) that differ, and these hold for
+the block as delivered. Both levels
 ended in SIGNOFF PASS in that run, and all of the project's own checks
 passed. Figures that rest on the macros' typical-only timing views, their
 stated power or their empty GDS are marked as estimates.
@@ -402,13 +404,15 @@ floorplan*, section 12. The table sums them up for the delivered block.
 ================================ ====================== ======================
 Item                             Slice (each of four)   Top
 ================================ ====================== ======================
-spare clusters                   31                     79
+spare clusters                   31                     83, of them one in
+                                                        each of channels 0 to 3
 cells in a cluster               12 gates and 2 ties    12 gates and 2 ties
-largest register-to-cluster      13.3 um                12.5 um (three reset
-distance                                                stations in channels
-                                                        1 to 3 excepted)
-decap cells                      1,165 (138.0 um2)      4,820 (664.9 um2)
+largest register-to-cluster      12.8 um                15.3 um, every register
+distance                                                and reset station
+decap cells                      1,063 (135.5 um2)      4,797 (660.6 um2)
 ================================ ====================== ======================
+
+The figures are those of release 1.3 (run 056).
 
 Every spare instance is named ``spare_NNN_member`` and is listed in the
 delivered netlist and routed database of its level, with its inputs tied
