@@ -388,7 +388,7 @@ it and its status.
        for the credit path, and judged with the gates in place.
      - The credit path's slack at SS in the run 056 record
      - covered, run 056: the counters stay ungated, the order head
-       no longer reaches them, and their worst setup path reads +124.0 ps
+       no longer reaches them, and their worst setup path reads +290.6 ps
        at SS by the layout tool, against +58.0 ps in release 1.2 and
        +148.7 ps on release 1.0's order-head path
    * - R18

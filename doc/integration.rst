@@ -407,9 +407,9 @@ Item                             Slice (each of four)   Top
 spare clusters                   31                     83, of them one in
                                                         each of channels 0 to 3
 cells in a cluster               12 gates and 2 ties    12 gates and 2 ties
-largest register-to-cluster      12.8 um                15.3 um, every register
+largest register-to-cluster      12.8 um                12.8 um, every register
 distance                                                and reset station
-decap cells                      1,063 (135.5 um2)      4,797 (660.6 um2)
+decap cells                      1,063 (135.5 um2)      4,598 (603.2 um2)
 ================================ ====================== ======================
 
 The figures are those of release 1.3 (run 056).
