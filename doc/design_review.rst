@@ -402,7 +402,7 @@ it and its status.
      - ``make power-breakdown`` on the base and the target in the run 055
        record, ``make power-target``
      - covered, runs 055 and 056: target 9.9 mW set from the
-       breakdown, 9.299 mW reached
+       breakdown, 9.216 mW reached
    * - R19
      - The slice's power is taken in slice 0's context, which carries three
        live feedthrough lanes each way, and the top counts it four times,

@@ -739,11 +739,11 @@ cells          threshold and size recovery on paths with slack              none
                                                                             a slice, run 055)
 ============== ============================================================ ===============
 
-Release 1.3 takes the block's logic to 9.30 mW at ``spread`` (run 056),
-1.80 mW below the base, of which the buses lever removed 0.67 mW at the
-registers it gates and the clock lever the rest with the smaller clock
-trees. The same databases take 7.50 mW at ``shared`` and 5.82 mW at
-``latency``, 21 % and 26 % below the base.
+Release 1.3 takes the block's logic to 9.22 mW at ``spread`` (run 056),
+1.88 mW below the base, of which the buses lever removed 0.67 mW at the
+registers it gates, and the clock lever and the smaller clock trees the
+rest. The same databases take 7.42 mW at ``shared`` and 5.71 mW at
+``latency``, 22 % and 27 % below the base.
 
 Every narrowed enable has an assertion beside the bench (``make
 held-check``) that a reader never takes the held register while its value
