@@ -83,10 +83,13 @@ SLICE_VIEW_INPUTS := $(snoop_slice_SETUP) flow/snoop_slice/abstract.tcl \
 # which keeps the top's vias onto the side pins in the channels, clear of
 # the slice's own vias beside its pins.
 SLICE_CLOSED_LAYERS := M1 M2 M3 V1 V2 LVTN LVTP RVTN RVTP SLVTN SLVTP +V3 +V4
+# The clock pin keeps only the start of its wire, so the top's trunk meets
+# it at the slice's edge in the M6 band
+SLICE_CLIPPED_PINS  := @clk
 build/snoop_slice/layout/snoop_slice.lef build/snoop_slice/layout/snoop_slice_slow.lib &: \
     $(call stamps,$(SLICE_VIEW_INPUTS) flow/lib/lef_clear_pins.py)
 	$(call run_layout,snoop_slice,abstract,abstract_slow,FLOW_VIEW_CORNER=slow FLOW_ABSTRACT_STAGE=$(SLICE_VIEW_STAGE))
-	$(PYTHON_EXE) flow/lib/lef_clear_pins.py build/snoop_slice/layout/snoop_slice.lef $(SLICE_CLOSED_LAYERS)
+	$(PYTHON_EXE) flow/lib/lef_clear_pins.py build/snoop_slice/layout/snoop_slice.lef $(SLICE_CLOSED_LAYERS) $(SLICE_CLIPPED_PINS)
 
 build/snoop_slice/layout/snoop_slice_%.lib: $(call stamps,$(SLICE_VIEW_INPUTS))
 	$(call run_layout,snoop_slice,abstract,abstract_$*,FLOW_VIEW_CORNER=$* FLOW_ABSTRACT_STAGE=$(SLICE_VIEW_STAGE))

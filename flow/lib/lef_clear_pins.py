@@ -31,8 +31,9 @@ def rect_lines(indent, region):
 # over the whole extent of their shapes in place of the shapes themselves,
 # or, written +LAYER, over the whole outline of the block
 path = sys.argv[1]
-whole = {name for name in sys.argv[2:] if not name.startswith("+")}
+whole = {name for name in sys.argv[2:] if not name.startswith(("+", "@"))}
 outline_layers = [name[1:] for name in sys.argv[2:] if name.startswith("+")]
+clipped_pins = {name[1:] for name in sys.argv[2:] if name.startswith("@")}
 lines = open(path).read().splitlines()
 size = next(re.match(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line) for line in lines
             if re.match(r"^\s*SIZE\s", line))
@@ -104,10 +105,13 @@ for (pin, layer), shapes in pin_shapes.items():
     if not touching.interacting(pins[layer] - shapes).is_empty():
         print(f"lef_clear_pins: metal at {pin} touches another pin and stays an obstruction")
         continue
-    # Only the wire near the pin joins it, so the pin keeps its place at the
-    # edge. A slice's clk pin took 30 um of the clock wire, the router then
-    # aimed at its middle, inside the closed V4 (run 056).
-    touching = touching & shapes.sized(JOIN_REACH)
+    # Of a clipped pin only the wire near the pin joins it, so the pin keeps
+    # its place at the edge. The slice's clk pin took 30 um of the clock
+    # wire, and the router aimed at its middle, inside the closed V4. Every
+    # other pin keeps its whole wire, because a clipped wire's end against
+    # the pin broke the end-of-line rule on M4 at 3,734 places (run 056).
+    if pin in clipped_pins:
+        touching = touching & shapes.sized(JOIN_REACH)
     obstructions[layer] -= touching
     index = last_rect[(pin, layer)]
     indent = re.match(r"^(\s*)", lines[index]).group(1)
