@@ -144,12 +144,12 @@ set routed [timing_figures]
 # For a trial of the repair on a design that passes, FLOW_ECO_TEST_HOLD_MARGIN
 # makes hold fail below that slack (ps) and raises the repair's hold margin
 # to it. The flow never sets it.
-set hold_target [flow_setting ECO_TEST_HOLD_MARGIN 0]
+set hold_target [flow_setting ECO_TEST_HOLD_MARGIN $eco_hold_target]
 set repair_hold_margin [expr {max($hold_margin, $hold_target)}]
 set failing [failing_checks $routed $hold_target]
 
 set report [list "ECO of $block on $routed_stage"]
-if {$hold_target != 0} {
+if {[info exists ::env(FLOW_ECO_TEST_HOLD_MARGIN)]} {
   lappend report "TEST ONLY: hold fails below $hold_target ps (FLOW_ECO_TEST_HOLD_MARGIN)"
 }
 lappend report ""

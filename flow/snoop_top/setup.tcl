@@ -136,6 +136,11 @@ set clock_cluster_size 20
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 set hold_margin        10
 set shift_hold_margin  20
+
+# The routed top is repaired below 3 ps of hold, because the sign-off
+# timer read hold 0.8 ps lower than the layout tool's own (-0.4 ps at FF in
+# shift mode against +0.4, run 056)
+set eco_hold_target    3
 set slice_hold_uncertainty 15
 
 # Decap beside the clock buffers, then the registers (um)
