@@ -697,22 +697,22 @@ cell moved 40 um off its cluster and too few clusters, and on a copy of the
 routed top of release 1.3 without the cluster of channel 2, where reset
 station 2 lies 81.35 um from the nearest cluster.
 
-The table gives the figures of the routed levels of the release 1.3 base.
+The table gives the figures of the routed levels of release 1.3 (run 056).
 
 ================================ ================== ==================
 Figure                           Slice              Top
 ================================ ================== ==================
-clusters                         31                 84, 4 of them in
+clusters                         31                 83, 4 of them in
                                                     channels
-spare cells                      434                1,176
-spare area                       39.8 um2           107.8 um2
-share of standard-cell area      1.78 %             2.08 %
-largest distance to a cluster    12.9 um            16.6 um
-reset stations to a cluster      (none)             2.35 um
+spare cells                      434                1,162
+spare area                       39.8 um2           106.5 um2
+share of standard-cell area      1.79 %             2.05 %
+largest distance to a cluster    12.8 um            12.8 um, the reset
+                                                    stations included
 registers measured               3,132              5,786
-utilization at placement         52.2 %             (no target)
-decap cells                      1,043              5,129
-decap area                       118.2 um2          735.3 um2
+utilization at placement         52.5 %             (no target)
+decap cells                      1,063              4,598
+decap area                       135.5 um2          603.2 um2
 ================================ ================== ==================
 
 12.4 Spares used by engineering change 1

@@ -493,3 +493,45 @@ patched levels gave the figures of release 1.1 between registers and at
 the ports: +42.0 ps setup at SS and +11.7 ps hold at FF between
 registers, +58.3 and +13.8 ps from input ports, +84.7 and +43.9 ps to
 output ports, in function mode.
+
+13 Release 1.3
+==============
+
+13.1 What changes for the chip
+------------------------------
+
+Release 1.3 is a new base: both levels are synthesized, placed, clocked
+and routed anew, so every layer changes. Its function is release 1.2's,
+engineering change 1 included, and the ID register reads revision 0x02 as
+in release 1.2. Ports, pin edges and layers, outline, supplies, clocks,
+resets, scan chains and their lengths, latency, throughput and credits are
+those of release 1.2. The function-mode budget of ``scan_out[4]`` is
+310 ps outside (section 9), and the spare clusters include one in each
+channel beside its reset station (section 11). ``make views`` writes the
+hand-off views to ``build/views/`` as section 10.1 describes.
+
+13.2 Figures
+------------
+
+The figures of release 1.3 that the chip sees are listed below, from run
+056, the whole sign-off run of both levels on the commit that the README
+names.
+
+=============================== ============================ ============================
+Item                            Release 1.2 (run 051)        Release 1.3 (run 056)
+=============================== ============================ ============================
+top setup / hold, sign-off      +58.0 / +14.0 ps             +69.7 / +1.2 ps
+slice setup / hold, sign-off    +12.3 / +10.7 ps             +11.7 / +9.0 ps
+top static drop                 1.49 % VDD                   1.14 %
+slice static drop               0.58 % VDD                   0.59 %
+top clock slew                  30.4 ps at TT                27.7 ps
+power, slice (sign-off count)   35.65 mW                     35.49 mW
+block logic power at spread     n/r                          9.216 mW (base 11.098 mW)
+``scan_out[4]`` budget outside  500 ps                       310 ps
+spare clusters, top             79                           83
+=============================== ============================ ============================
+
+The top's figures are those of its whole run on ``cc49f21``, which failed
+its routing check at the slices' side pins (run 056 record, section 4).
+The fix changes the slice's LEF and the top's layout, and the top has not
+been judged as a whole since.

@@ -21,16 +21,16 @@ snoop_top,bench_ack_latency_cycles,15
 snoop_top,bench_shared_cycles_per_kcmd,1998
 snoop_top,bench_shared_line_cycles_per_kcmd,2000
 snoop_top,bench_spread_cycles_per_kcmd,1000
-snoop_top,cell_area_um2,5216.96
+snoop_top,cell_area_um2,5190.68
 snoop_top,core_area_um2,39655.3
 snoop_top,die_area_um2,39862.9
-snoop_top,excepted_endpoints,1294
+snoop_top,excepted_endpoints,1302
 snoop_top,exceptions,13
-snoop_top,hold_slack_ns,0.014003
+snoop_top,hold_slack_ns,0.001187
 snoop_top,max_delays_ns,13.2412
 snoop_top,period_ns,1.2412
-snoop_top,power_mw,169.524
-snoop_top,setup_slack_ns,0.057997
-snoop_top,synth_cells,21640
-snoop_top,timed_endpoints,24517
-snoop_top,wire_length_um,210904
+snoop_top,power_mw,25.8655
+snoop_top,setup_slack_ns,0.069678
+snoop_top,synth_cells,21373
+snoop_top,timed_endpoints,24553
+snoop_top,wire_length_um,201388
