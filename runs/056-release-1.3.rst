@@ -175,7 +175,10 @@ top layout                   0 router violations, setup +85.7 ps at SS, hold +10
 ``clocks``                   PASS, 13 of 13
 ``sdc``                      PASS, 21 of 21
 ``lvs``                      PASS, 7 of 7
-``routing``                  started, not run to its end
+``routing``                  PASS, 6 of 6, no marker at the slice pins
+``levels``                   FAIL: the slice's run predates ``cc49f21``, whose file
+                             the slice's bench also reads
+``goals``                    not judged: a partial run measures no bench figure
 floorplan, bands, chains     pass
 spare clusters               pass, worst reach 14.5 um, 2.03 % of cell area
 SLVT share                   4.4 % slice, 1.9 % top
@@ -199,7 +202,8 @@ counted), flat timing (+36.9 ps setup at SS and +1.1 ps hold at FF between
 registers), scan shift through all 10 chains, slice views against flat
 timing (7.3 ps at SS, 4.7 ps at FF), power target (9.216 mW), equivalence
 of both routed levels with the RTL, hand-off views and the bus plan. CI
-of ``f175c15`` ended ``25 passed, 0 failed`` in 21 minutes.
+of ``f175c15`` ended ``25 passed, 0 failed`` in 21 minutes, and CI of
+``8f46f02`` ended the same way.
 
 5 Not checked
 =============
