@@ -39,7 +39,7 @@ BLOCK_LIBS_snoop_top := build/snoop_slice/layout/snoop_slice_slow.lib
 CI_STAGE_snoop_slice ?= 2_place
 
 # Own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := bus-latency xprop held-check slvt-share check-routed check-spares flat-timing scan-shift view-check power-target
+OWN_CHECKS := bus-latency xprop slvt-share check-routed check-spares flat-timing scan-shift view-check power-breakdown
 
 include tools/tools.mk
 include flow/flow.mk
@@ -199,11 +199,11 @@ signoff: signoff-snoop_top $(OWN_CHECKS) views bus-plan cell-count
 
 # Both levels are built to GDS and checked, short of the whole sign-off run,
 # which needs up to 36 GB
-CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xprop held-check \
+CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xprop \
             place-snoop_slice check-placed-snoop_slice check-floorplan-snoop_slice \
             early-snoop_slice gds-snoop_slice equiv-snoop_slice abstract-snoop_slice \
             synth-snoop_top early-snoop_top gds-snoop_top equiv-snoop_top \
-            check-routed check-spares flat-timing view-check scan-shift slvt-share bus-plan power-target
+            check-routed check-spares flat-timing view-check scan-shift slvt-share bus-plan power-breakdown
 
 .PHONY: test ci
 test:

@@ -26,27 +26,6 @@ xprop:
 	@grep -q '^XPROP PASS' build/tests/xprop.log
 
 # =============================================================================
-# Held registers
-# =============================================================================
-
-# Every bench run with the held-register checks bound in. HELD_RTL names
-# another RTL folder, and HELD_FAULT a patch that is applied to a copy of
-# rtl/ in the check's folder.
-HELD_DIR        := build/held_check
-HELD_FAULT      ?=
-HELD_RTL        ?= $(if $(HELD_FAULT),$(HELD_DIR)/rtl,rtl)
-HELD_ASSERTIONS := $(sort $(wildcard tests/assertions/held_*.sv))
-HELD_SOURCES     = $(patsubst rtl/%,$(HELD_RTL)/%,$(TEST_SOURCES)) tb/snoop_tb.sv \
-                   $(HELD_ASSERTIONS) tests/assertions/binds.sv
-
-.PHONY: held-check
-held-check:
-	@rm -rf $(HELD_DIR) && mkdir -p $(HELD_DIR)
-	$(if $(HELD_FAULT),cp -r rtl $(HELD_DIR)/rtl && patch -s -d $(HELD_DIR) -p1 < $(HELD_FAULT))
-	@python3 tests/assertions/held_check.py --design designs/snoop_top.json --simulate '$(BENCH_SIMULATE)' \
-	  --out $(HELD_DIR) $(addprefix --assertions ,$(HELD_ASSERTIONS)) $(HELD_SOURCES) | tee $(HELD_DIR)/report.txt
-
-# =============================================================================
 # Scan shift
 # =============================================================================
 

@@ -5,7 +5,6 @@
 module snoop_ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
-  input  logic        test_enable,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -44,11 +43,6 @@ module snoop_ahb_slave (
   logic        busy_synced;
   logic        address_phase;
   logic        open_state;
-  logic        write_take;
-  logic        read_take;
-  logic        address_clk;
-  logic        write_clk;
-  logic        read_clk;
 
   // --------------------------------------------------------------------------
   // Synchronizers
@@ -114,41 +108,23 @@ module snoop_ahb_slave (
   // Held transfer data
   // --------------------------------------------------------------------------
 
-  assign write_take = state_q == START && !busy_synced && !acknowledge_synced;
-  assign read_take  = state_q == REQUEST && !busy_synced && acknowledge_synced;
-
-  snoop_clock_gate u_address_gate (
-    .clk         (hclk),
-    .enable      (address_phase),
-    .test_enable (test_enable),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
-    address_q <= ahb_haddr[11:2];
-    write_q   <= ahb_hwrite;
+  always_ff @(posedge hclk) begin
+    if (address_phase) begin
+      address_q <= ahb_haddr[11:2];
+      write_q   <= ahb_hwrite;
+    end
   end
 
-  snoop_clock_gate u_write_gate (
-    .clk         (hclk),
-    .enable      (write_take),
-    .test_enable (test_enable),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_data_q <= ahb_hwdata;
+  always_ff @(posedge hclk) begin
+    if (state_q == START && !busy_synced && !acknowledge_synced) begin
+      write_data_q <= ahb_hwdata;
+    end
   end
 
-  snoop_clock_gate u_read_gate (
-    .clk         (hclk),
-    .enable      (read_take),
-    .test_enable (test_enable),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_data_q <= read_data;
+  always_ff @(posedge hclk) begin
+    if (state_q == REQUEST && !busy_synced && acknowledge_synced) begin
+      read_data_q <= read_data;
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -7,7 +7,6 @@ module snoop_regs
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,
 
   // Block events
   input  logic        block_ready,
@@ -46,9 +45,6 @@ module snoop_regs
 
   logic        request_synced;
   logic        take;
-  logic        read_clk;
-  logic        log_clk;
-  logic        scratch_clk;
   logic        write_err_status;
   logic        write_ecc_inject;
   logic        write_scratch;
@@ -100,15 +96,10 @@ module snoop_regs
     endcase
   end
 
-  snoop_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (test_enable),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_data_q <= read_value;
+  always_ff @(posedge clk) begin
+    if (take) begin
+      read_data_q <= read_value;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -128,29 +119,18 @@ module snoop_regs
     err_status_next[3] = err_status_next[3] || error_uncorrectable;
   end
 
+  // The logged way is uncorrectable when its syndrome shows a double error
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_status_q <= '0;
+      err_log_q    <= '0;
     end else begin
       err_status_q <= err_status_next;
-    end
-  end
-
-  snoop_clock_gate u_log_gate (
-    .clk         (clk),
-    .enable      (error_valid || write_err_status || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (log_clk)
-  );
-
-  // The logged way is uncorrectable when its syndrome shows a double error
-  always_ff @(posedge log_clk) begin
-    if (!rst_n) begin
-      err_log_q <= '0;
-    end else if (error_valid) begin
-      err_log_q <= {error_syndrome, error_way, error_set, error_slice, !error_syndrome[6] && error_syndrome[5:0] != '0, 1'b1};
-    end else if (write_err_status && err_status_next[3:2] == 2'b00) begin
-      err_log_q[0] <= 1'b0;
+      if (error_valid) begin
+        err_log_q <= {error_syndrome, error_way, error_set, error_slice, !error_syndrome[6] && error_syndrome[5:0] != '0, 1'b1};
+      end else if (write_err_status && err_status_next[3:2] == 2'b00) begin
+        err_log_q[0] <= 1'b0;
+      end
     end
   end
 
@@ -162,25 +142,16 @@ module snoop_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ecc_mode_q <= 2'd0;
-    end else if (write_ecc_inject) begin
-      ecc_mode_q <= request_data[1:0];
-    end else if (ecc_taken) begin
-      ecc_mode_q <= 2'd0;
-    end
-  end
-
-  snoop_clock_gate u_scratch_gate (
-    .clk         (clk),
-    .enable      (write_scratch || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (scratch_clk)
-  );
-
-  always_ff @(posedge scratch_clk) begin
-    if (!rst_n) begin
-      scratch_q <= '0;
+      scratch_q  <= '0;
     end else begin
-      scratch_q <= request_data;
+      if (write_ecc_inject) begin
+        ecc_mode_q <= request_data[1:0];
+      end else if (ecc_taken) begin
+        ecc_mode_q <= 2'd0;
+      end
+      if (write_scratch) begin
+        scratch_q <= request_data;
+      end
     end
   end
 

@@ -273,14 +273,12 @@ module snoop_top
   );
 
   // Command station at the east edge of the top region, lane n for slice n
-  snoop_lane_register #(
-    .LANES      (NUM_SLICES),
-    .LANE_WIDTH (LANE_CMD)
+  snoop_bus_station #(
+    .WIDTH (CMD_BUS)
   ) u_cmd_station (
-    .clk         (clk),
-    .test_enable (scan_en),
-    .data_in     (launch_lanes),
-    .data_out    (cmd_station_lanes)
+    .clk      (clk),
+    .data_in  (launch_lanes),
+    .data_out (cmd_station_lanes)
   );
 
   // ==========================================================================
@@ -388,15 +386,12 @@ module snoop_top
   );
 
   // Response station at the east edge of the top region
-  snoop_lane_register #(
-    .LANES      (NUM_SLICES),
-    .LANE_WIDTH (LANE_RSP),
-    .CREDIT_BIT (LR_CREDIT_BIT)
+  snoop_bus_station #(
+    .WIDTH (RSP_BUS)
   ) u_rsp_station (
-    .clk         (clk),
-    .test_enable (scan_en),
-    .data_in     (west_rsp[0]),
-    .data_out    (rsp_station_lanes)
+    .clk      (clk),
+    .data_in  (west_rsp[0]),
+    .data_out (rsp_station_lanes)
   );
 
   // ==========================================================================
@@ -416,7 +411,6 @@ module snoop_top
   // carry what the slices drove before their reset
   snoop_response u_response (
     .clk                 (clk),
-    .test_enable         (scan_en),
     .enable              (sweep_done),
     .station_lanes       (rsp_station_lanes),
     .credit_return       (credit_return),
@@ -464,7 +458,6 @@ module snoop_top
   snoop_regs u_regs (
     .clk                 (clk),
     .rst_n               (link_rst_n),
-    .test_enable         (scan_en),
     .block_ready         (block_ready),
     .update_dropped      (update_dropped),
     .bad_command         (bad_command),
@@ -489,7 +482,6 @@ module snoop_top
   snoop_ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .rst_n         (ahb_rst_n),
-    .test_enable   (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
