@@ -51,6 +51,12 @@ array set limit {
   area_max_pct     2.5
 }
 
+# A new base keeps at least the decap of release 1.2 (run 049)
+array set decap_min_cells {
+  snoop_slice 1165
+  snoop_top   4820
+}
+
 # Cluster members and their masters, all RVT
 array set member_master {
   nand2_0 NAND2x   nand2_1 NAND2x   nor2_0  NOR2x    nor2_1  NOR2x
@@ -268,6 +274,14 @@ foreach kind {DECAP FILLER} {
     }
   }
   note [string tolower $kind] [format "%-24s %7d cells %10.2f um2" all $total_count $total_area]
+  if {$kind eq "DECAP"} {
+    if {![info exists decap_min_cells($level)]} {
+      result decap 0 "no decap count is set for $level"
+    } else {
+      result decap [expr {$total_count >= $decap_min_cells($level)}] \
+        [format "%d cells, at least %d" $total_count $decap_min_cells($level)]
+    }
+  }
 }
 
 finish

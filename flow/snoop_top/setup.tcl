@@ -146,7 +146,7 @@ set slice_hold_uncertainty 15
 # Decap beside the clock buffers, then the registers (um)
 set decap_cells        {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
 set decap_clock_reach  3.0
-set decap_register_reach 2.0
+set decap_register_reach 3.0
 set decap_share        0.25
 set decap_keep         0.432
 
