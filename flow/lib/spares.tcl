@@ -452,11 +452,14 @@ proc nearest_target {binned x y bin} {
 }
 
 # Decap goes into the gaps beside the clock buffers first and the registers
-# next, nearest first, until it covers the given share of the free rows.
-# Each gap keeps at least half its width, and never less than the given
-# width, free for later repair, and fill closes the rest after routing.
+# next, nearest first, then into the other gaps nearest a register, and
+# last into any gap from the south-west, until it covers the given share
+# of the free rows.
+# Each gap keeps the given share of its width, and never less than the
+# given width, free for later repair, and fill closes the rest after
+# routing.
 # Decap is locked, so that later legalizing and fill removal leave it.
-proc insert_decap_near_clocks {masters clock_reach register_reach share keep} {
+proc insert_decap_near_clocks {masters clock_reach register_reach share keep keep_share} {
   set db_block [ord::get_db_block]
   set units [$db_block getDbUnitsPerMicron]
   set bin [expr {int(5.0 * $units)}]
@@ -490,6 +493,10 @@ proc insert_decap_near_clocks {masters clock_reach register_reach share keep} {
       lappend ranked [list 0 $clock_distance {*}$gap]
     } elseif {$register_distance ne "" && $register_distance <= $register_limit} {
       lappend ranked [list 1 $register_distance {*}$gap]
+    } elseif {$register_distance ne ""} {
+      lappend ranked [list 2 $register_distance {*}$gap]
+    } else {
+      lappend ranked [list 3 [expr {$y * 1000000 + $x}] {*}$gap]
     }
   }
   set ranked [lsort -integer -index 1 $ranked]
@@ -499,13 +506,13 @@ proc insert_decap_near_clocks {masters clock_reach register_reach share keep} {
   set budget [expr {$share * $free_area}]
   set placed_area 0.0
   set count 0
-  set counts [dict create clock 0 register 0]
+  set counts [dict create clock 0 register 0 other 0]
   foreach entry $ranked {
     if {$placed_area >= $budget} {
       break
     }
     lassign $entry kind distance row x_low x_high left right
-    set room [expr {$x_high - $x_low - max($keep_width, ($x_high - $x_low) / 2)}]
+    set room [expr {$x_high - $x_low - max($keep_width, int($keep_share * ($x_high - $x_low)))}]
 
     # Decap abuts the neighbour whose threshold it takes
     set threshold $left
@@ -533,9 +540,9 @@ proc insert_decap_near_clocks {masters clock_reach register_reach share keep} {
         set placed_area [expr {$placed_area + [master_area $master]}]
       }
     }
-    dict incr counts [expr {$kind == 0 ? "clock" : "register"}]
+    dict incr counts [lindex {clock register other other} $kind]
   }
-  puts [format "decap: %d cells, %.1f um2 in %d gaps beside clock buffers and %d beside registers, %.1f um2 of rows free" \
-    $count $placed_area [dict get $counts clock] [dict get $counts register] $free_area]
+  puts [format "decap: %d cells, %.1f um2 in %d gaps beside clock buffers, %d beside registers and %d others, %.1f um2 of rows free" \
+    $count $placed_area [dict get $counts clock] [dict get $counts register] [dict get $counts other] $free_area]
   return $count
 }

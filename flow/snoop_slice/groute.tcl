@@ -29,7 +29,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # Decap
-insert_decap_near_clocks $decap_cells $decap_clock_reach $decap_register_reach $decap_share $decap_keep
+insert_decap_near_clocks $decap_cells $decap_clock_reach $decap_register_reach $decap_share $decap_keep $decap_keep_share
 global_connect
 check_placement
 global_route -end_incremental -congestion_report_file $layout_dir/4_groute_congestion_final.rpt

@@ -25,7 +25,7 @@ detailed_placement
 check_placement
 
 # Decap
-insert_decap_near_clocks $decap_cells $decap_clock_reach $decap_register_reach $decap_share $decap_keep
+insert_decap_near_clocks $decap_cells $decap_clock_reach $decap_register_reach $decap_share $decap_keep $decap_keep_share
 global_connect
 check_placement
 global_route -congestion_report_file $layout_dir/4_congestion.rpt
