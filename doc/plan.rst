@@ -715,7 +715,9 @@ Liberty power and at the stated figure together (2.0 mW for a single-port
 way macro, 2.5 mW for a register file). ``make power-breakdown`` counts
 each macro at its stated figure alone, takes each slice instance in its own
 context and splits the logic by group, unit and clock gate, at ``spread``,
-``shared`` and ``latency``.
+``shared`` and ``latency``. It also gives the switching power of every
+top-slice lane, from its station or launch register to its receiving
+register, in the top, in each slice that it crosses and in each channel.
 
 The base of release 1.3 (run 055) takes 169.7 mW by the sign-off command's
 count and 82.6 mW by the breakdown's, of which the macros' stated figures

@@ -177,6 +177,8 @@ class Level:
                         self.loads[net].append((name, pin))
         self.input_ports = [bit for port, way in module.ports.items() if way == "input"
                             for bit in bits_of(port, module)]
+        self.output_bits = {bit for port, way in module.ports.items() if way == "output"
+                            for bit in bits_of(port, module)}
 
     def cell(self, name):
         return self.module.instances[name][0]
@@ -302,6 +304,269 @@ def census(level):
         if kind == "gate":
             gates[where].append(name)
     return flops, latches, sources, gates
+
+
+# ============================================================================
+# Top-slice lanes
+# ============================================================================
+
+# Slice ports of each direction: port in, its lanes, port out, its lanes,
+# lane width. West lane 0 is the slice's own.
+BUS_PORTS = {"command": ("west_cmd_in", 4, "east_cmd_out", 3, 72),
+             "response": ("east_rsp_in", 3, "west_rsp_out", 4, 40)}
+TRACED = ("logic", "buffer", "inverter")
+HOPS = ["top", "u_slice0", "channel 1", "u_slice1", "channel 2", "u_slice2", "channel 3", "u_slice3",
+        "east of u_slice3"]
+
+
+def slice_bits(module, port, width):
+    """Nets of a slice port, least significant bit first."""
+    if module.ports.get(port) is None:
+        raise BreakdownError(f"the slice netlist has no port {port}")
+    nets = bits_of(port, module)[::-1]
+    if len(nets) != width:
+        raise BreakdownError(f"slice port {port} is {len(nets)} bits wide, {width} expected")
+    return nets
+
+
+def pin_bits(module, instance, pin, width):
+    """Nets on a pin of a slice instance in the top, least significant bit first."""
+    if instance not in module.instances:
+        raise BreakdownError(f"the top netlist has no instance {instance}")
+    nets = module.instances[instance][1].get(pin)
+    if nets is None:
+        raise BreakdownError(f"{instance} has no pin {pin} in the top netlist")
+    if len(nets) != width:
+        raise BreakdownError(f"{instance}/{pin} is {len(nets)} bits wide in the top, {width} expected")
+    return nets[::-1]
+
+
+def forward(level, net):
+    """Nets reached from a net through logic, and the pins where that stops."""
+    nets = {net}
+    ends = []
+    queue = collections.deque([net])
+    while queue:
+        current = queue.popleft()
+        if current in level.output_bits:
+            ends.append((None, current, current))
+        for name, pin in level.loads.get(current, []):
+            if level.kind[name] in TRACED:
+                for _, out in level.outputs[name]:
+                    if out not in nets:
+                        nets.add(out)
+                        queue.append(out)
+            else:
+                ends.append((name, pin, current))
+    return nets, ends
+
+
+def backward(level, targets):
+    """Nets that reach the targets through logic, and the drivers where that stops."""
+    nets = set(targets)
+    origins = set()
+    queue = collections.deque(targets)
+    while queue:
+        current = queue.popleft()
+        name = level.driver.get(current)
+        if name is None or level.kind[name] not in TRACED:
+            origins.add(name)
+            continue
+        for _, source in level.inputs[name]:
+            if source not in nets:
+                nets.add(source)
+                queue.append(source)
+    return nets, origins
+
+
+class Segment:
+    """Nets of one lane bit within one level, from its start to its end."""
+
+    def __init__(self, where):
+        self.where = where
+        self.nets = set()
+        self.tied = False
+        self.registers = set()
+
+
+def constant(net):
+    return net.startswith("1'b")
+
+
+def launched(level, target, where):
+    """From the registers or tie cells that drive a pin."""
+    segment = Segment(where)
+    if constant(target):
+        segment.tied = True
+        return segment
+    segment.nets, origins = backward(level, [target])
+    kinds = {level.kind[name] if name is not None else "port" for name in origins}
+    if kinds == {"tie"}:
+        segment.tied = True
+    elif kinds == {"register"}:
+        segment.registers = origins
+    else:
+        shown = ", ".join(sorted(name or "a port" for name in origins))
+        raise BreakdownError(f"{where} is driven by {shown}, not by registers or tie cells alone")
+    return segment
+
+
+def received(level, start, tied, where):
+    """From a pin to the registers that take it in."""
+    segment = Segment(where)
+    segment.tied = tied
+    if constant(start):
+        if not tied:
+            raise BreakdownError(f"{where} is tied to a constant")
+        return segment
+    nets, ends = forward(level, start)
+    other = [name or net for name, _, net in ends
+             if name is None or level.kind[name] not in ("register", "latch", "gate")]
+    if other:
+        raise BreakdownError(f"{where} reaches {', '.join(sorted(other))} besides registers")
+    data = [(name, net) for name, pin, net in ends
+            if level.kind[name] in ("register", "latch") and pin != CLOCK_PIN and pin not in SCAN_PINS]
+    segment.registers = {name for name, _ in data}
+    targets = [net for _, net in data]
+    if not targets:
+        if not tied:
+            raise BreakdownError(f"{where} reaches no register")
+        segment.nets = nets
+        return segment
+    segment.nets = nets & backward(level, targets)[0]
+    return segment
+
+
+def passed(level, start, target, end, where):
+    """From a pin to the pin that the lane leaves by, and nowhere else."""
+    segment = Segment(where)
+    if constant(start) or constant(target):
+        raise BreakdownError(f"{where} is tied to a constant on its way to {end}")
+    nets, ends = forward(level, start)
+    if target not in nets:
+        raise BreakdownError(f"{where} does not reach {end}")
+    stray = [name or net for name, pin, net in ends if net != target]
+    if stray:
+        raise BreakdownError(f"{where} reaches {', '.join(sorted(stray))} besides {end}")
+    segment.nets = nets & backward(level, [target])[0]
+    return segment
+
+
+def drivers(level, nets, where):
+    """Cells that drive the nets, each counted for its only output."""
+    cells = set()
+    for net in nets:
+        name = level.driver.get(net)
+        if name is None or level.kind[name] == "block":
+            continue
+        if len(level.outputs[name]) != 1:
+            raise BreakdownError(f"{where}: {name} drives {len(level.outputs[name])} nets, whose switching "
+                                 "power cannot be split")
+        cells.add(name)
+    return cells
+
+
+def trace_lanes(slice_level, top_level):
+    """Cells of each lane by hop, with slice cells by their names in the slice."""
+    lanes = {}
+    used = collections.defaultdict(set)
+    for direction, (in_port, in_lanes, out_port, out_lanes, width) in BUS_PORTS.items():
+        in_bits = slice_bits(slice_level.module, in_port, width * in_lanes)
+        out_bits = slice_bits(slice_level.module, out_port, width * out_lanes)
+        pins = {(k, port): pin_bits(top_level.module, context, port, len(bits))
+                for k, context in enumerate(SLICES) for port, bits in ((in_port, in_bits), (out_port, out_bits))}
+        lanes[direction] = []
+        for n, own in enumerate(SLICES):
+            entry = {"hops": collections.defaultdict(set), "launch": set(), "receive": set(), "tied": 0}
+            for bit in range(width):
+                name = f"{direction} lane of {own}, bit {bit}"
+
+                def at(lane):
+                    return width * lane + bit
+
+                def feedthrough(k, lane_in, lane_out):
+                    used[k, in_port, lane_in].add(bit)
+                    used[k, out_port, lane_out].add(bit)
+                    return (SLICES[k], slice_level,
+                            passed(slice_level, in_bits[at(lane_in)], out_bits[at(lane_out)],
+                                   f"{out_port}[{at(lane_out)}]", f"{name} in {SLICES[k]}, {in_port} lane {lane_in}"))
+
+                def channel(west, east, lane):
+                    source, sink = (west, east) if direction == "command" else (east, west)
+                    return (f"channel {east}", top_level,
+                            passed(top_level, pins[source, out_port][at(lane)], pins[sink, in_port][at(lane)],
+                                   f"{SLICES[sink]}/{in_port}[{at(lane)}]", f"{name} in channel {east}"))
+
+                if direction == "command":
+                    # Station to west lane n of slice 0, then west lane n-k of slice k
+                    first = launched(top_level, pins[0, in_port][at(n)], f"{name} in the top")
+                    pieces = [("top", top_level, first)]
+                    for k in range(n):
+                        pieces += [feedthrough(k, n - k, n - k - 1), channel(k, k + 1, n - k - 1)]
+                    used[n, in_port, 0].add(bit)
+                    last = received(slice_level, in_bits[at(0)], first.tied, f"{name} in {own}")
+                    pieces.append((own, slice_level, last))
+                else:
+                    # West lane 0 of slice n, then east lane n-k-1 of slice k, to the station
+                    used[n, out_port, 0].add(bit)
+                    first = launched(slice_level, out_bits[at(0)], f"{name} in {own}")
+                    pieces = [(own, slice_level, first)]
+                    for k in range(n - 1, -1, -1):
+                        pieces += [channel(k, k + 1, n - k - 1), feedthrough(k, n - k - 1, n - k)]
+                    last = received(top_level, pins[0, out_port][at(n)], first.tied, f"{name} in the top")
+                    pieces.append(("top", top_level, last))
+
+                entry["tied"] += first.tied
+                entry["launch"] |= first.registers
+                entry["receive"] |= last.registers
+                for hop, level, segment in pieces:
+                    entry["hops"][hop] |= drivers(level, segment.nets, segment.where)
+            lanes[direction].append(entry)
+    return lanes, unused_lanes(slice_level, top_level, used)
+
+
+def unused_lanes(slice_level, top_level, used):
+    """Cells by hop of the lanes that carry no slice's traffic."""
+    slice_module, top_module = slice_level.module, top_level.module
+    unused = collections.defaultdict(set)
+    for direction, (in_port, in_lanes, out_port, out_lanes, width) in BUS_PORTS.items():
+        in_bits = slice_bits(slice_module, in_port, width * in_lanes)
+        out_bits = slice_bits(slice_module, out_port, width * out_lanes)
+        step = 1 if direction == "response" else -1
+        for k, context in enumerate(SLICES):
+            inputs = pin_bits(top_module, context, in_port, len(in_bits))
+            outputs = pin_bits(top_module, context, out_port, len(out_bits))
+            west = f"channel {k}" if k else "top"
+            east = f"channel {k + 1}" if k + 1 < len(SLICES) else "east of u_slice3"
+            in_hop, out_hop = (west, east) if direction == "command" else (east, west)
+            for lane in range(in_lanes):
+                for bit in range(width):
+                    if bit in used[k, in_port, lane]:
+                        continue
+                    where = f"unused {direction} lane {lane} of {context}, bit {bit}"
+                    index = width * lane + bit
+                    if not constant(inputs[index]):
+                        nets, origins = backward(top_level, [inputs[index]])
+                        if any(name is None or top_level.kind[name] not in ("tie", "block") for name in origins):
+                            raise BreakdownError(f"{where} is driven by logic in the top")
+                        unused[direction, in_hop] |= drivers(top_level, nets, where)
+                    if lane + step < 0 or lane + step >= out_lanes:
+                        raise BreakdownError(f"{where} has no lane to leave by")
+                    out_index = width * (lane + step) + bit
+                    unused[direction, context] |= drivers(
+                        slice_level, passed(slice_level, in_bits[index], out_bits[out_index],
+                                            f"{out_port}[{out_index}]", where).nets, where)
+            for lane in range(out_lanes):
+                for bit in range(width):
+                    if bit in used[k, out_port, lane] or constant(outputs[width * lane + bit]):
+                        continue
+                    where = f"unused {direction} lane {lane} of {context}, bit {bit} in the top"
+                    nets, ends = forward(top_level, outputs[width * lane + bit])
+                    for name, pin, _ in ends:
+                        if name is None or top_level.kind[name] != "block" or pin != in_port:
+                            raise BreakdownError(f"{where} reaches {name or 'a port'}")
+                    unused[direction, out_hop] |= drivers(top_level, nets, where)
+    return unused
 
 
 # ============================================================================
@@ -690,6 +955,134 @@ def main():
                             ("gated clock pins", gated)):
             record(focus, context, "clock", item, value)
     text.append(table(["Context", "Clock tree", "Gates", "Ungated clock pins", "Gated clock pins", "Sum"], rows))
+    text.append("")
+
+    # Top-slice buses
+    section += 1
+    lanes, unused = trace_lanes(slice_level, top_level)
+    text += [title(f"{section} Top-slice buses", "-"), "",
+             "A command lane runs from the command station through channel 0 to west lane n of u_slice0, "
+             "on through the feedthroughs and channels of the slices west of slice n, and ends at the input "
+             "register of slice n. A response lane runs back the same way from the launch register of slice n "
+             "to the response station. Each lane is traced bit by bit through the connectivity of both routed "
+             "netlists, and its hops are the top (station to the west pins of u_slice0, channel 0 included), "
+             "each slice in its own context, and the top's repeaters in channels 1 to 3. The switching power "
+             "of a net is the switching power that the timer gives the cell driving it (switching_w in "
+             "instances.tsv), so a wire that crosses a slice edge counts in the hop of its driver. Figures "
+             "are in mW.", ""]
+
+    def full_name(hop, name):
+        return f"{hop}/{name}" if hop in SLICES else name
+
+    # A cell may carry one lane only
+    for direction in BUS_PORTS:
+        for hop in HOPS:
+            owner = {}
+            for n in range(len(SLICES)):
+                for name in lanes[direction][n]["hops"].get(hop, ()):
+                    if name in owner:
+                        raise BreakdownError(f"{full_name(hop, name)} carries the {direction} lanes of "
+                                             f"{SLICES[owner[name]]} and {SLICES[n]}")
+                    owner[name] = n
+            shared = set(owner) & unused[direction, hop]
+            if shared:
+                raise BreakdownError(f"{full_name(hop, sorted(shared)[0])} carries a live and an unused lane")
+
+    rows_of = {}
+    for direction in BUS_PORTS:
+        label = "to" if direction == "command" else "from"
+        rows_of[direction] = [(f"{direction} {label} {context}", lanes[direction][n]["hops"])
+                              for n, context in enumerate(SLICES)]
+        rows_of[direction].append((f"unused {direction} lanes", {hop: unused[direction, hop] for hop in HOPS}))
+    hops = [hop for hop in HOPS if any(cells.get(hop) for rows in rows_of.values() for _, cells in rows)]
+    headings = [hop[0].upper() + hop[1:] if not hop.startswith("u_") else hop for hop in hops]
+
+    def registers_text(names, level_name, context):
+        found = collections.Counter(units[level_name][name] for name in names)
+        shown = ", ".join(f"{unit} ({count})" for unit, count in sorted(found.items()))
+        return f"{context} {shown}" if context else shown
+
+    text += ["The registers that launch and take in each lane are listed below by unit, with their number of "
+             "flops and the number of cells that drive the lane's nets in each hop. Bits 35 to 39 of every response lane "
+             "are tied low in the slice and have no station register. The unused lanes are those that the top "
+             "ties low or leaves open, with the feedthroughs and channel cells that carry them.", ""]
+    rows = []
+    for direction in BUS_PORTS:
+        for n, context in enumerate(SLICES):
+            entry = lanes[direction][n]
+            if direction == "command":
+                launch = registers_text(entry["launch"], "top", None)
+                receive = registers_text(entry["receive"], "slice", context)
+            else:
+                launch = registers_text(entry["launch"], "slice", context)
+                receive = registers_text(entry["receive"], "top", None)
+            name, cells = rows_of[direction][n]
+            rows.append([name, launch, receive, entry["tied"], *(len(cells.get(hop, ())) or "" for hop in hops),
+                         sum(len(cells.get(hop, ())) for hop in hops)])
+        name, cells = rows_of[direction][-1]
+        rows.append([name, "tie cells", "none", "", *(len(cells.get(hop, ())) or "" for hop in hops),
+                     sum(len(cells.get(hop, ())) for hop in hops)])
+    text.append(table(["Lane", "Launched by", "Taken in by", "Tied bits", *headings, "Cells"], rows))
+    text.append("")
+
+    def switching(workload, hop, names):
+        return sum(power[workload][full_name(hop, name)][3] for name in names)
+
+    def fine(watts):
+        return f"{watts * 1e3:.4f}"
+
+    for workload in workloads:
+        rows = []
+        both = collections.Counter()
+        for direction in BUS_PORTS:
+            bus = collections.Counter()
+            for index, (name, cells) in enumerate(rows_of[direction]):
+                values = {hop: switching(workload, hop, cells[hop]) for hop in hops if cells.get(hop)}
+                if index == len(SLICES):
+                    rows.append([f"{direction} bus", *(fine(bus[hop]) if hop in bus else "" for hop in hops),
+                                 fine(sum(bus.values()))])
+                    both.update(bus)
+                    for hop, value in [*bus.items(), ("all hops", sum(bus.values()))]:
+                        record(workload, hop, "bus lane switching", f"{direction} bus", value)
+                else:
+                    bus.update(values)
+                rows.append([name, *(fine(values[hop]) if hop in values else "" for hop in hops),
+                             fine(sum(values.values()))])
+                for hop, value in [*values.items(), ("all hops", sum(values.values()))]:
+                    record(workload, hop, "bus lane switching", name, value)
+        rows.append(["both buses", *(fine(both[hop]) if hop in both else "" for hop in hops),
+                     fine(sum(both.values()))])
+        text += [f"Switching power of the lanes at ``test={workload}``, by hop:", ""]
+        text.append(table(["Lane", *headings, "Total"], rows))
+        text.append("")
+
+    # Lanes against the units that hold their cells
+    focus = workloads[0]
+    bus_cells = collections.defaultdict(set)
+    for rows in rows_of.values():
+        for _, cells in rows:
+            for hop, names in cells.items():
+                bus_cells[hop if hop in SLICES else "top"] |= names
+    unit_switching = collections.Counter()
+    lane_switching = collections.Counter()
+    lane_count = collections.Counter()
+    for name, row in power[focus].items():
+        context, level, local = split(name)
+        key = (level, units[level][local])
+        unit_switching[key] += row[3]
+        if local in bus_cells[context]:
+            lane_switching[key] += row[3]
+            lane_count[key] += 1
+    rows = [[level, unit, lane_count[level, unit], fine(unit_switching[level, unit]),
+             fine(lane_switching[level, unit])]
+            for level, unit in sorted(lane_count, key=lambda key: (key[0] != "top", -lane_switching[key], key[1]))]
+    rows.append(["block", "all units", sum(lane_count.values()), fine(sum(unit_switching.values())),
+                 fine(sum(lane_switching.values()))])
+    text += [f"The lanes' cells, used and unused, lie in the units below, which give their switching power at "
+             f"``test={focus}`` (slice units summed over the four contexts). The station units also hold the "
+             "cells on the top's side of each station, and the top's scan and test unit holds the inverters "
+             "at those station outputs that also feed a scan input, with the repeaters after them.", ""]
+    text.append(table(["Level", "Unit", "Lane cells", "Unit switching", "Lanes' switching"], rows))
     text.append("")
 
     out.mkdir(parents=True, exist_ok=True)
