@@ -40,7 +40,6 @@ snoop_pending_table   top     32-entry pending CAM, age order, credits
 snoop_reconcile       top     merge of each way and compare, registered at the ordering point
 snoop_steer           top     slice order of probes and line updates, slice credits, launch
 snoop_rob             top     reorder buffer macro, completion array, acknowledgment register
-snoop_lane_register   top     bus stations and response register, idle lane fields held
 snoop_regs            top     link-domain registers and error log
 snoop_ahb_slave       top     AHB-Lite slave and its four-phase handshake (hclk domain)
 snoop_slice           slice   slice top, feedthrough lanes, input and response registers
@@ -121,11 +120,6 @@ Bits     Field       Description
 
 Kind 3 is not sent by this top and a slice takes no action on it.
 
-Bits 71:1 are meaningful only while valid is set. The launch register, the
-station and the slice's input register load them only with a valid bit,
-so an idle lane keeps its last item and does not toggle. The valid bit
-loads at every edge.
-
 4.2 Response lane
 -----------------
 
@@ -148,12 +142,6 @@ Bits     Field          Description
 34:28    log_syndrome   syndrome of that way
 39:35    zero           always 0
 ======== ============== ===============================================================
-
-Valid and credit load at every edge in the slice's launch register, the
-station and the top's response register, because a credit is returned
-without a valid response. The other fields load only with a valid
-response and hold their last value while valid is low, so every reader
-takes them together with valid.
 
 4.3 Slice ports and feedthroughs
 --------------------------------
@@ -315,38 +303,28 @@ each channel drives the slice's ``clk`` pin. Every clock gate sits behind
 ``snoop_clock_gate`` and has a test enable.
 
 The register groups behind clock gates are listed below with the condition
-that opens each gate. The gates of the queue pointers, the sweep counter,
-the bus fields, the register block and the AHB slave open on conditions
-taken straight from registers, or from a shallow decode of registers and
-ports, so that each meets its setup at SS with margin.
+that opens each gate.
 
 ===================================== ========== =========================================================
 Group                                 Level      Gate opens on
 ===================================== ========== =========================================================
 probe queue entry                     slice      push into that entry
-probe queue pointers and occupancy    slice      valid input, any occupied entry, or reset
-input register fields                 slice      valid bit of command lane 0 at the west edge
-read and compare items                slice      issue, and an item in the compare stage
-raw words and correction registers    slice      a probe in the read and correction stages
+read item register                    slice      issue from the queue or its bypass
+compare item register                 slice      an item in the compare stage
+raw words                             slice      a probe in the read stage
+correction registers                  slice      a probe in the correction stage
 write-back registers                  slice      an item in the write-back stage, or reset
-response launch register fields       slice      a result in the write-back stage
-sweep counter                         slice      sweep running, or reset
-pending table entry and its sequence  top        allocation of that entry
-command launch data                   top        probe or line write launched on the lane
-command and response station fields   top        valid bit of the lane at the station input
-response register fields              top        valid bit of the lane at the station output
+pending table entry                   top        allocation of that entry
 completion array slot                 top        slot written by a probe result
-register read data                    top        register access taken from the AHB side
-error log                             top        error report, a write to ERR_STATUS, or reset
-scratch register                      top        write to SCRATCH, or reset
-AHB address, write data, read data    top        address phase, request raised, acknowledge seen (hclk)
+command launch data                   top        probe or line write launched on the lane
 ===================================== ========== =========================================================
 
-Every other flop is clocked at every edge. The slice credit counters of
-the top are among them, because their load condition, the launch of a
-probe, settles late in the cycle. A line grant is charged to its slice's
-counter one edge after the grant, from the registered grant, and the
-credit checks take that credit off the count until then.
+Every other flop is clocked at every edge (section 10 gives their count).
+The slice credit counters of the top are among them, because their load
+condition, the launch of a probe, settles late in the cycle. A line grant
+is charged to its slice's counter one edge after the grant, from the
+registered grant, and the credit checks take that credit off the count
+until then.
 
 6.2 Clock domain crossings
 --------------------------
@@ -570,72 +548,9 @@ bus latency                 exactly two cycles each way between the top and ever
 floorplan check             utilization, keep-outs, pin sides, macro orientation, chains,
                             routing layers, reserved M6 band, channels of 10 um at most,
                             SLVT share of 28% at most
-held registers              every bench run with the held-register assertions of section 8.4
+power breakdown             power of both routed levels at TT on three bench runs at gate level,
+                            by slice context, group, unit, clock gate and bus lane (section 10)
 =========================== =====================================================================
-
-8.4 Held registers
-------------------
-
-Release 1.3 narrows the load enables of the bus registers and moves the
-register groups of section 6.1 behind clock gates, so a field can hold a
-value from an earlier cycle. Each group has a check module in
-``tests/assertions``, bound into the design by ``binds.sv``. The module
-keeps a copy of the register that loads as in release 1.2 (the bus
-registers at every edge, the other groups under their release 1.2
-condition) and asserts that the register equals its copy in every cycle
-where a reader takes it. Valid and credit bits are compared at every edge,
-because they must not hold.
-
-The assertions are listed below with the condition under which the reader
-takes each register. Lane conditions apply to each lane alone.
-
-=========================== ========================================== ==================================================
-Assertion                   Register                                   Reader takes it when
-=========================== ========================================== ==================================================
-command_station_valid       command station, valid bit                 every edge
-command_station_fields      command station, bits 71:1                 the lane's valid bit is set at the station output
-                                                                       (slice input register)
-response_station_control    response station, valid and credit         every edge
-response_station_fields     response station, other bits               the lane's valid bit is set at the station output
-                                                                       (top response register)
-response_station_completion response station, bits 16:2                the top's sweep is done, valid is set and kind
-                                                                       is 0 (completion array)
-response_register_control   top response register, valid and credit    every edge
-response_register_kind      top response register, kind                the top's sweep is done and valid is set
-response_register_flags     top response register, bits 16:15          a probe result is decoded
-response_register_log       top response register, bits 34:18          a probe result reports an error
-slice_input_valid           slice input register, valid bit            every edge
-slice_input_push            slice input register, bits 71:1            the command is pushed into the probe queue
-slice_input_bypass          slice input register, bits 71:1            the command issues with the queue empty (read
-                                                                       item register and way address)
-slice_response_control      slice response launch register, valid and  every edge
-                            credit
-slice_response_fields       slice response launch register, other bits valid is set (response station)
-probe_queue_pointers        probe queue occupancy, write and read      every edge
-                            pointers
-sweep_state                 slice sweep flag                           every edge
-sweep_set                   slice sweep set                            the sweep writes every way
-pending_sequence            sequence number of a pending table entry   the entry is valid and holds a line update
-register_read_data          register read data (``clk``)               the AHB side takes it after the acknowledge
-register_error_log          ``ERR_LOG``                                a read of ``ERR_LOG`` is taken
-register_scratch            ``SCRATCH``                                a read of ``SCRATCH`` is taken
-ahb_address                 AHB address and write flag (``hclk``)      the link side takes the request
-ahb_write_data              AHB write data (``hclk``)                  the link side takes a write
-ahb_read_data               AHB read data (``hclk``)                   the data phase of a read ends
-=========================== ========================================== ==================================================
-
-The result, hit, way and state fields of the top response register have no
-reader, since the completion array takes them from the station.
-
-``make held-check`` runs every bench run of the top's design description
-in the simulator with the modules bound. It passes when every run ends
-with ``BENCH PASS`` and no assertion fails, and when every assertion has
-passed at least once over the runs, because an assertion whose reader
-never acts proves nothing. ``HELD_RTL`` names another RTL folder, and
-``HELD_FAULT`` a patch that is applied to a copy of ``rtl/``. The patches
-in ``tests/faults`` tie the gate of command lane 3 at the station low and
-delay the gate of the slice's response launch fields by one edge, and fire
-``command_station_fields`` and ``slice_response_fields``.
 
 9 Sign-off
 ==========
@@ -693,9 +608,13 @@ and GDS.
 
 Release 1.3 is the next base. Its RTL is release 1.2's with engineering
 change 1 in the RTL proper, and its bench is release 1.2's, locked in
-``tb/``. Both levels are synthesized, placed, clocked and routed anew,
-with the block's logic power cut at unchanged function, clocks, targets
-and floorplan (section 10). The change's patch and its ECO configurations
+``tb/``. Both levels are synthesized, placed, clocked and routed anew. It
+is made in two steps: the base with its power breakdown and the recovery
+plan of section 10, and then the recovery of the block's logic power to a
+target set from that breakdown, at unchanged function, clocks, targets and
+floorplan. The base also takes the credit-count path's fix (section 6.1),
+a spare cluster beside each channel's reset station and the proof of the
+routed top against the RTL. The change's patch and its ECO configurations
 leave ``make signoff``, and release 1.2 is rebuilt from its own commit.
 The ECO stage and the ECO spare check in ``eco/`` stay for the next
 metal-only change.
@@ -719,34 +638,104 @@ context and splits the logic by group, unit and clock gate, at ``spread``,
 top-slice lane, from its station or launch register to its receiving
 register, in the top, in each slice that it crosses and in each channel.
 
-The base of release 1.3 (run 055) takes 169.7 mW by the sign-off command's
-count and 82.6 mW by the breakdown's, of which the macros' stated figures
-are 71.5 mW and the logic 11.1 mW. The rest of the sign-off figure is the
-macros' Liberty power (87.1 mW), drawn by their clock pins at every edge.
-The macro clocks are not gated, because the bench's stored-bit faults act
-at an idle macro edge. Of the logic, 7.5 mW is clock power.
+The base of release 1.3 (run 057) takes 82.95 mW at ``spread`` by the
+breakdown's count, of which the macros' stated figures are 71.50 mW and
+the logic 11.45 mW. The sign-off command's figure is about 87 mW higher,
+because it also counts the macros' Liberty power, drawn by their clock
+pins at every edge. The macro clocks are not gated, because the bench's
+stored-bit faults act at an idle macro edge. The logic at ``spread`` is
+given below by context (mW).
 
-Release 1.3 holds the block's logic power at ``spread`` to at most 9.9 mW
-(``make power-target``). The levers and what each must remove are listed
-below, with the figures that call for them in run 055.
+=============== ===== ========== ============= ======= ======
+Context         Clock Sequential Combinational Leakage Logic
+=============== ===== ========== ============= ======= ======
+top's own logic 1.992 2.735      1.457         0.025   6.208
+slice 0         0.550 0.508      0.281         0.021   1.360
+slice 1         0.540 0.497      0.230         0.021   1.288
+slice 2         0.550 0.510      0.249         0.022   1.330
+slice 3         0.541 0.502      0.201         0.022   1.265
+block           4.173 4.751      2.417         0.111   11.452
+=============== ===== ========== ============= ======= ======
 
-============== ============================================================ ===============
-Lever          Registers                                                    Must remove
-============== ============================================================ ===============
-buses          stations, top response register, slice input and launch      0.7 mW
-               registers: fields held while valid is low
-clock          probe queue pointers and occupancy, sweep counter, pending   0.5 mW
-               table sequence numbers, register block and AHB words
-cells          threshold and size recovery on paths with slack              none (0.004 mW
-                                                                            a slice, run 055)
-============== ============================================================ ===============
+Clock power is 7.81 mW of the logic: the trees (3.93 mW), the gates
+(0.26 mW) and the flops' clock pins (3.62 mW). The census finds 218 of
+3,159 slice flops and 2,233 of 5,865 top flops clocked at every edge, and
+their clock pins take 0.193 mW in each slice and 1.96 mW at the top. The
+two buses switch 0.147 mW on their lanes, from the stations and launch
+registers to the receiving registers.
 
-Release 1.3 takes the block's logic to 9.22 mW at ``spread`` (run 056),
-1.88 mW below the base, of which the buses lever removed 0.67 mW at the
-registers it gates, and the clock lever and the smaller clock trees the
-rest. The same databases take 7.42 mW at ``shared`` and 5.71 mW at
-``latency``, 22 % and 27 % below the base.
+10.1 Recovery plan
+------------------
 
-Every narrowed enable has an assertion beside the bench (``make
-held-check``) that a reader never takes the held register while its value
-is stale. Valid and credit load at every edge.
+The recovery takes the levers below at unchanged function, clocks,
+targets, floorplan, bench, macro powers, scan, spares and decap. The
+figures that each lever should remove are read from the base's breakdown
+(run 057) where it gives them, and otherwise from a trial of the levers
+routed at both levels (run 056, commit ``cb14d3e``), whose RTL does not
+stand in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 24 30
+
+   * - Lever
+     - Registers or cells
+     - Should remove at ``spread``
+     - Timing cost
+   * - buses
+     - fields of the command and response stations (428 flops), the top's
+       response register (88) and each slice's input and response launch
+       registers (107), held while valid is low, each lane behind a gate
+       opened by its registered valid bit; valid and credit load at every
+       edge (R15)
+     - 0.80 mW of the 0.836 mW at these registers' clock pins, and part of
+       the lanes' 0.147 mW of switching (trial: 0.67 mW by unit)
+     - the gate's enable is one register's output. Trial: bus slacks
+       stay above 200 ps, the slice's chain 4 feedthrough grows, see
+       ``scan_out[4]`` in the budgets
+   * - clock
+     - probe queue pointers and occupancy (72 flops a slice), sweep counter,
+       pending table sequence numbers (192), register read data, error log
+       and scratch (85), AHB address, write and read data (74, ``hclk``);
+       the tree moves from these flops to their gates. Credit counters
+       stay ungated (R17)
+     - 0.54 mW at these flops' clock pins, less the new gates. The trees
+       shrink with the leaves: trial 0.47 mW over four slices and 0.47 mW
+       at the top
+     - enables straight from registers or a shallow decode. Trial: slice
+       setup +11.7 ps, top setup +69.7 ps at sign-off
+   * - slice datapath
+     - raw words and correction registers already load only for a probe's
+       read slot (duty 0.18); the edge-9 compare registers keep loading for
+       every item (R16)
+     - none
+     - none
+   * - cells
+     - threshold and size recovery on paths with slack, within the SLVT
+       ceiling, no cell added
+     - 0.004 mW a slice (trial on the slice, run 055), not taken
+     - none taken
+
+The reachable saving of logic power at ``spread``, measured on the trial
+against the base, is given below (mW). The trial's top was clocked by a
+tree of 188 BUFx12f and 203 BUFx8 buffers where the base's takes 378
+BUFx12f, so part of the top's figure follows the tree builder's choice of
+buffer and not the levers alone.
+
+=============== ====== ===== =========
+Context         Base   Trial Reachable
+=============== ====== ===== =========
+top's own logic 6.208  4.963 1.245
+slice 0         1.360  1.113 0.247
+slice 1         1.288  1.031 0.257
+slice 2         1.330  1.091 0.239
+slice 3         1.265  1.018 0.247
+block           11.452 9.216 2.236
+=============== ====== ===== =========
+
+The breakdown alone supports about 1.3 mW (buses 0.80 mW, clock flops
+0.5 mW), 11 % of the base's logic. The trial reached 2.24 mW (19.5 %),
+the rest coming from smaller trees. The target of the recovery is set from
+these two figures. Every narrowed enable gets an assertion beside the
+bench that a reader never takes the held register while its value is
+stale, and valid and credit load at every edge.
