@@ -334,10 +334,13 @@ it and its status.
 
 The plan of release 1.3 (*Snoop-invalidate responder: specification*,
 section 10) was reviewed against the release 1.2 RTL, the patch of
-engineering change 1 and runs 051 to 054 before the change was made. The
-review showed five faults (R15 to R19), each fixed in the plan. The runs
-named are run 055, the base and its power breakdown, and run 056, the
-levers and the whole sign-off of release 1.3 (``runs/``).
+engineering change 1 and runs 051 to 054 before any change was made. The
+review showed five faults (R15 to R19), each fixed in the plan. Three of
+them (R15 to R17) bind the recovery of the second step, which main does
+not carry yet. Their tests run on the recovery's own commit, and run 056
+gives what they showed on a trial of the recovery's levers, which stays
+in the history at ``cb14d3e``. The runs named are run 055 and run 057,
+the base and its power breakdown, and run 056, the trial (``runs/``).
 
 The table gives each case with its severity, its fix, the test that covers
 it and its status.
@@ -363,11 +366,11 @@ it and its status.
        slice's launch register, the stations and the top's response
        register.
      - ``+test=link_reset`` and ``+test=credits`` of the locked bench, and
-       ``make held-check``, whose assertions also hold that valid and
-       credit are never held
-     - covered, run 056: both runs pass on the RTL and on the
-       synthesized and routed netlists, and the 24 assertions of ``make
-       held-check`` pass, each exercised
+       held-register assertions that valid and credit are never held
+     - open until the recovery. The base holds no field, and both runs
+       pass on it (run 057). On the trial both runs passed on the RTL and
+       the netlists, and 24 held-register assertions passed, each
+       exercised (run 056)
    * - R16
      - With the compare-stage registers gated to probes, a line write
        behind a scrubbing probe takes the probe's hit, error and way, and
@@ -376,9 +379,11 @@ it and its status.
      - The compare-stage registers load for every item in the stage. Only
        the raw and correction registers skip line writes, as in release
        1.2.
-     - ``+test=scrub_update`` of the locked bench, and ``make held-check``
-     - covered, run 056: ``scrub_update`` passes on the RTL and
-       both netlists
+     - ``+test=scrub_update`` of the locked bench, and the held-register
+       assertions
+     - open until the recovery. The recovery plan leaves the compare
+       stage as it is (section 10), and ``scrub_update`` passes on the
+       base (run 057) and passed on the trial (run 056)
    * - R17
      - A clock gate on the credit counters takes its enable from the order
        head, on the top's worst path, and saves little, since each counter
@@ -386,11 +391,13 @@ it and its status.
      - serious
      - The credit counters stay ungated. The order head's fanout is cut
        for the credit path, and judged with the gates in place.
-     - The credit path's slack at SS in the run 056 record
-     - covered, run 056: the counters stay ungated, the order head
-       no longer reaches them, and their worst setup path reads +290.6 ps
-       at SS by the layout tool, against +58.0 ps in release 1.2 and
-       +148.7 ps on release 1.0's order-head path
+     - The credit path's slack at SS in the base's record and in the
+       recovery's
+     - base covered, run 057: the order head no longer reaches the
+       counters, and their worst setup path reads +209.0 ps at SS by the
+       layout tool, against +58.0 ps in release 1.2. Open for the
+       recovery, whose plan keeps the counters ungated. The trial read
+       +290.6 ps (run 056)
    * - R18
      - A cut of 15 % fixed before any breakdown may rest on no lever,
        because release 1.2 already gates most flops and threshold swaps
@@ -399,10 +406,11 @@ it and its status.
      - The breakdown and the census of ungated flops come first, on the new
        base, and the target is set from what they show is reachable, with
        the figure that each lever must remove.
-     - ``make power-breakdown`` on the base and the target in the run 055
-       record, ``make power-target``
-     - covered, runs 055 and 056: target 9.9 mW set from the
-       breakdown, 9.216 mW reached
+     - ``make power-breakdown`` on the base, and the recovery plan with its
+       reachable saving (specification, section 10)
+     - covered, runs 055 and 057: breakdown and census on the base, and
+       the reachable saving of each lever in the plan. The target is set
+       with the recovery
    * - R19
      - The slice's power is taken in slice 0's context, which carries three
        live feedthrough lanes each way, and the top counts it four times,
@@ -410,6 +418,7 @@ it and its status.
      - serious
      - The slice's power is taken in each of its four contexts, the block's
        as the top's own logic plus the four contexts.
-     - ``make power-breakdown``, section 2 of its report
-     - covered, runs 055 and 056: the slice's logic takes 1.02 to
-       1.11 mW over its four contexts at ``spread`` in release 1.3
+     - ``make power-breakdown``, section 2 of its report, and its bus
+       lanes section
+     - covered, run 057: the slice's logic takes 1.27 to 1.36 mW over its four
+       contexts at ``spread`` on the base
