@@ -669,10 +669,13 @@ Decap cells (``DECAPx10`` down to ``DECAPx1``) are placed after the last
 detailed placement before detailed routing, in the slice's global routing
 stage and in the top's routing stage, by ``insert_decap_near_clocks``. The
 free stretches of every row are ranked: first those within 3 um of a clock
-tree buffer, nearest first, then those within 2 um of a register. Each
-stretch keeps at least half its width, and never less than 0.432 um, free
-for later hold buffers, and decap stops at a quarter of the level's free
-row area. A decap cell takes the threshold of the cell beside it, so that
+tree buffer, nearest first, then those within 2 um of a register, then the
+others nearest a register, and last the rest from the south-west. Each
+stretch keeps at least 35 % of its width, and never less than 0.432 um,
+free for later hold buffers, and decap stops at 30 % of the level's free
+row area. Release 1.2 kept half of each stretch and stopped at a quarter,
+which left the base's slice at most 1,116 cells against release 1.2's
+1,165 (run 057). A decap cell takes the threshold of the cell beside it, so that
 the implant stays continuous, and is locked, so that later legalizing and
 the removal of fill leave it. Fill closes the rest of the rows after
 routing, as before.
@@ -693,26 +696,31 @@ the channels included, lies within 25 um of a cluster, measured from its
 centre to the farthest cell of the nearest cluster (Manhattan). It also
 reports the decap and fill. The check was seen to fail on the routed levels
 of release 1.0, which have no spares, on test layouts with a tie removed, a
-cell moved 40 um off its cluster and too few clusters, and on a copy of the
-routed top of release 1.3 without the cluster of channel 2, where reset
-station 2 lies 81.35 um from the nearest cluster.
+cell moved 40 um off its cluster and too few clusters, and on a copy of
+the routed top of the release 1.3 trial without the cluster of channel 2,
+where reset station 2 lies 81.35 um from the nearest cluster.
 
-The table gives the figures of the routed levels of release 1.3 (run 056).
+The check also fails a level with less decap than release 1.2's (1,165
+cells in the slice, 4,820 at the top), and was seen to fail on a first
+build of the base's slice with 1,043 cells.
+
+The table gives the figures of the routed levels of the release 1.3 base
+(run 057).
 
 ================================ ================== ==================
 Figure                           Slice              Top
 ================================ ================== ==================
-clusters                         31                 83, 4 of them in
+clusters                         31                 84, 4 of them in
                                                     channels
-spare cells                      434                1,162
-spare area                       39.8 um2           106.5 um2
-share of standard-cell area      1.79 %             2.05 %
-largest distance to a cluster    12.8 um            12.8 um, the reset
+spare cells                      434                1,176
+spare area                       39.8 um2           107.8 um2
+share of standard-cell area      1.78 %             2.06 %
+largest distance to a cluster    12.9 um            13.2 um, the reset
                                                     stations included
 registers measured               3,132              5,786
-utilization at placement         52.5 %             (no target)
-decap cells                      1,063              4,598
-decap area                       135.5 um2          603.2 um2
+utilization at placement         52.2 %             (no target)
+decap cells                      1,198              5,377
+decap area                       154.5 um2          857.3 um2
 ================================ ================== ==================
 
 12.4 Spares used by engineering change 1
