@@ -6,6 +6,13 @@
 Run 056: release 1.3, power levers and release run
 =====================================================
 
+The levers of this run were made in ``rtl/`` and then taken out again
+(``0a1f87f``), since the plan makes release 1.3 in two steps and the
+recovery's target follows the base's breakdown. The run stands as a trial
+of the recovery, kept in the history at ``cb14d3e``, and its figures are
+the reachable saving of the specification, section 10.1. Where this
+record says release 1.3 below, it means that trial.
+
 1 Changes
 =========
 

@@ -86,7 +86,8 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
                                                                                                                 1.36 mW of logic by the breakdown
 055   top   final           +51.1  n/r    +12.1  n/r      0     n/r          ``055-base-power-breakdown.rst``   block logic 11.10 mW at spread, target
                                                                                                                 set at 9.9 mW
-056   slice sign-off        +11.7  n/r    +9.0   n/r      0     cell 2,226   ``056-release-1.3.rst``            clean checkout of d837eee, SIGNOFF PASS,
+056   slice sign-off        +11.7  n/r    +9.0   n/r      0     cell 2,226   ``056-release-1.3.rst``            trial of the levers: clean checkout of
+                                                                                                                d837eee, SIGNOFF PASS,
                                                                                                                 figures recorded, 35.49 mW
 056   top   sign-off        +69.7  n/r    +1.2   n/r      0     cell 5,191   ``056-release-1.3.rst``            SIGNOFF FAIL on cc49f21: routing (3,734
                                                                                                                 EOL markers at slice pins), levels; block
