@@ -184,11 +184,13 @@ At the top, ``scan_out[4]`` takes 310 ps outside from release 1.3 on, as
 the other chain outputs do, in place of a quarter of the AHB period. That
 output carries only what the AHB domain's lockup latch passes on the
 falling edge of ``hclk``, through the four slices' chain 4 feedthroughs,
-so its path is half a period long. Each slice's view gives that
-feedthrough 73 to 86 ps in release 1.3, against 53 to 60 ps in release
-1.1, because the slice's input buffer of chain 4 is placed 12.6 um from
-its pin and the view lumps that wire onto the pin, and the path fell
-3.8 ps short of the 500 ps budget (run 056).
+so its path is half a period long. In the trial of release 1.3's power
+levers each slice's view gave that feedthrough 73 to 86 ps, against 53 to
+60 ps in release 1.1, because the slice's input buffer of chain 4 was
+placed 12.6 um from its pin and the view lumps that wire onto the pin,
+and the path fell 3.8 ps short of the 500 ps budget (run 056). The base
+of release 1.3 keeps the 310 ps, although its views give 59 to 75 ps at
+SS (run 057).
 
 8 Top ports
 ===========
