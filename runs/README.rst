@@ -92,6 +92,12 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
 056   top   sign-off        +69.7  n/r    +1.2   n/r      0     cell 5,191   ``056-release-1.3.rst``            SIGNOFF FAIL on cc49f21: routing (3,734
                                                                                                                 EOL markers at slice pins), levels; block
                                                                                                                 logic 9.216 mW at spread
+057   slice sign-off        +15.6  n/r    +9.8   n/r      0     cell 2,237   ``057-base-signoff.rst``           release 1.3 base, clean checkout of
+                                                                                                                8aa14b6, SIGNOFF PASS, figures recorded,
+                                                                                                                35.73 mW, decap 1,198 cells
+057   top   sign-off        +114.0 n/r    +4.5   n/r      0     cell 5,233   ``057-base-signoff.rst``           SIGNOFF PASS, figures recorded; block
+                                                                                                                logic 11.45 mW at spread, credit path
+                                                                                                                +209.0 ps by the layout tool
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
