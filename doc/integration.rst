@@ -21,10 +21,9 @@ The ports, formats, registers and ordering rules are given in
 *Snoop-invalidate responder: interface*. Figures in these notes come from
 run 049, the whole sign-off run of both levels that recorded the figures of
 release 1.1 (commit ``163070a``), unless another run is named. Section 13
-gives the figures of release 1.3 (run 056) that differ, and these hold for
-the block as delivered. Both levels
-ended in SIGNOFF PASS in that run, and all of the project's own checks
-passed. Figures that rest on the macros' typical-only timing views, their
+gives the figures of the release 1.3 base (run 057) that differ, and these
+hold for the block that main builds. Both levels ended in SIGNOFF PASS in
+both runs, and all of the project's own checks passed. Figures that rest on the macros' typical-only timing views, their
 stated power or their empty GDS are marked as estimates.
 
 2 Outline and pins
@@ -404,15 +403,15 @@ floorplan*, section 12. The table sums them up for the delivered block.
 ================================ ====================== ======================
 Item                             Slice (each of four)   Top
 ================================ ====================== ======================
-spare clusters                   31                     83, of them one in
+spare clusters                   31                     84, of them one in
                                                         each of channels 0 to 3
 cells in a cluster               12 gates and 2 ties    12 gates and 2 ties
-largest register-to-cluster      12.8 um                12.8 um, every register
+largest register-to-cluster      12.9 um                13.2 um, every register
 distance                                                and reset station
-decap cells                      1,063 (135.5 um2)      4,598 (603.2 um2)
+decap cells                      1,198 (154.5 um2)      5,377 (857.3 um2)
 ================================ ====================== ======================
 
-The figures are those of release 1.3 (run 056).
+The figures are those of the release 1.3 base (run 057).
 
 Every spare instance is named ``spare_NNN_member`` and is listed in the
 delivered netlist and routed database of its level, with its inputs tied
@@ -494,44 +493,41 @@ the ports: +42.0 ps setup at SS and +11.7 ps hold at FF between
 registers, +58.3 and +13.8 ps from input ports, +84.7 and +43.9 ps to
 output ports, in function mode.
 
-13 Release 1.3
-==============
+13 Release 1.3 base
+===================
 
 13.1 What changes for the chip
 ------------------------------
 
-Release 1.3 is a new base: both levels are synthesized, placed, clocked
-and routed anew, so every layer changes. Its function is release 1.2's,
-engineering change 1 included, and the ID register reads revision 0x02 as
-in release 1.2. Ports, pin edges and layers, outline, supplies, clocks,
-resets, scan chains and their lengths, latency, throughput and credits are
-those of release 1.2. The function-mode budget of ``scan_out[4]`` is
-310 ps outside (section 9), and the spare clusters include one in each
-channel beside its reset station (section 11). ``make views`` writes the
-hand-off views to ``build/views/`` as section 10.1 describes.
+The base of release 1.3 is built anew at both levels, so every layer
+changes. Its function is release 1.2's, engineering change 1 included,
+and the ID register reads revision 0x02 as in release 1.2. Ports, pin
+edges and layers, outline, supplies, clocks, resets, scan chains and their
+lengths, latency, throughput and credits are those of release 1.2. The
+function-mode budget of ``scan_out[4]`` is 310 ps outside (section 9),
+each channel holds a spare cluster beside its reset station, and decap is
+at least at release 1.2's count (section 11). The base is not a release:
+release 1.2 stays the block to integrate until a release is named, and
+``make views`` writes the base's views to ``build/views/`` as section
+10.1 describes.
 
 13.2 Figures
 ------------
 
-The figures of release 1.3 that the chip sees are listed below, from run
-056, the whole sign-off run of both levels on the commit that the README
-names.
+The figures of the base that the chip sees are listed below, from run
+057, the whole sign-off run of both levels on commit ``8aa14b6``.
 
 =============================== ============================ ============================
-Item                            Release 1.2 (run 051)        Release 1.3 (run 056)
+Item                            Release 1.2 (run 051)        Base (run 057)
 =============================== ============================ ============================
-top setup / hold, sign-off      +58.0 / +14.0 ps             +69.7 / +1.2 ps
-slice setup / hold, sign-off    +12.3 / +10.7 ps             +11.7 / +9.0 ps
-top static drop                 1.49 % VDD                   1.14 %
-slice static drop               0.58 % VDD                   0.59 %
-top clock slew                  30.4 ps at TT                27.7 ps
-power, slice (sign-off count)   35.65 mW                     35.49 mW
-block logic power at spread     n/r                          9.216 mW (base 11.098 mW)
+top setup / hold, sign-off      +58.0 / +14.0 ps             +114.0 / +4.5 ps
+slice setup / hold, sign-off    +12.3 / +10.7 ps             +15.6 / +9.8 ps
+top static drop                 1.49 % VDD                   1.49 % VDD
+slice static drop               0.58 % VDD                   0.60 % VSS
+top clock slew                  30.4 ps at TT                30.5 ps at TT
+power, slice (sign-off count)   35.65 mW                     35.73 mW
+power, block (sign-off count)   169.53 mW                    170.05 mW
+block logic power at spread     n/r                          11.45 mW, macros 71.5 mW
 ``scan_out[4]`` budget outside  500 ps                       310 ps
-spare clusters, top             79                           83
+spare clusters, top             79                           84
 =============================== ============================ ============================
-
-The top's figures are those of its whole run on ``cc49f21``, which failed
-its routing check at the slices' side pins (run 056 record, section 4).
-The fix changes the slice's LEF and the top's layout, and the top has not
-been judged as a whole since.
