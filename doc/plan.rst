@@ -690,9 +690,10 @@ stand in ``rtl/``.
        edge (R15)
      - 0.80 mW of the 0.836 mW at these registers' clock pins, and part of
        the lanes' 0.147 mW of switching (trial: 0.67 mW by unit)
-     - the gate's enable is one register's output. Trial: bus slacks
-       stay above 200 ps, the slice's chain 4 feedthrough grows, see
-       ``scan_out[4]`` in the budgets
+     - the gate's enable is one register's output. Trial: the worst bus,
+       the response from slice 3, kept +151.1 ps of flat setup (base
+       +133.7 ps), and the slice's chain 4 feedthrough grew (see
+       ``scan_out[4]`` in the budgets)
    * - clock
      - probe queue pointers and occupancy (72 flops a slice), sweep counter,
        pending table sequence numbers (192), register read data, error log
