@@ -139,6 +139,12 @@ ir          2906   coverage    1489   lvs         258
 routing     2765   bench       861    crossings   157
 =========== ====== =========== ====== =========== ======
 
+The slice's run took 12.6 minutes, with its groups at: mutants 758,
+drc 682, gatesim 671, ir 506, coverage 492, clocks, sdc, constrained and
+exceptions 486, rtl 441, bench 394, power 381, slack, corners,
+parasitics and electrical 376, macros 238, routing 103, equiv 58,
+crossings 50, lvs 45 and design 25 s, the rest under 20 s.
+
 The routing group runs the router's rule check over the die in three
 strips (x below 55.2 um, 55.2 to 137.2 um, and the rest, over the
 slices), one after another and each on four threads, which take all four
