@@ -139,6 +139,11 @@ ir          2906   coverage    1489   lvs         258
 routing     2765   bench       861    crossings   157
 =========== ====== =========== ====== =========== ======
 
+The other groups took: corners, parasitics and electrical 573, design 51,
+grid 50, structure 35, size 32, placement 26 and antenna 16 s, and lock,
+levels and goals under 1 s. sdc, exceptions and constrained ended with
+clocks at 1712 s.
+
 The slice's run took 12.6 minutes, with its groups at: mutants 758,
 drc 682, gatesim 671, ir 506, coverage 492, clocks, sdc, constrained and
 exceptions 486, rtl 441, bench 394, power 381, slack, corners,
