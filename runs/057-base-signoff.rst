@@ -206,7 +206,9 @@ the trial's. Its reachable saving is about 1.3 mW by the breakdown and
 
 - The release bars were not applied, since the command refuses
   ``--release`` with ``--record``.
-- The routed top's proof ran in CI on netlists equal to this run's to the
-  byte (``make equiv-snoop_top``, EQUIVALENT), not in this run's folder.
+- The routed top's proof ran in CI of ``57a0453`` and ``0327633``, on
+  netlists equal to this run's to the byte (``make equiv-snoop_top``,
+  EQUIVALENT), not in this run's folder. Both CI runs ended ``24 passed,
+  0 failed``.
 - The cause of the top's tree taking only BUFx12f was not examined.
 - The decap's effect on supply noise is not measured.
