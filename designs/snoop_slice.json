@@ -24,6 +24,7 @@
       "rtl/common/snoop_rf_64x64.sv",
       "rtl/common/snoop_rf_128x64.sv",
       "rtl/top/snoop_bus_station.sv",
+      "rtl/top/snoop_lane_register.sv",
       "rtl/top/snoop_intake.sv",
       "rtl/top/snoop_xlate_copy.sv",
       "rtl/top/snoop_pending_table.sv",

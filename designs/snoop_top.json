@@ -14,6 +14,7 @@
     "rtl/slice/snoop_tag_pipe.sv",
     "rtl/slice/snoop_slice.sv",
     "rtl/top/snoop_bus_station.sv",
+    "rtl/top/snoop_lane_register.sv",
     "rtl/top/snoop_intake.sv",
     "rtl/top/snoop_xlate_copy.sv",
     "rtl/top/snoop_pending_table.sv",

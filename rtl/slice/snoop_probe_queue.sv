@@ -27,6 +27,7 @@ module snoop_probe_queue
   logic                    queued;
   logic                    push;
   logic                    pop;
+  logic                    pointer_clk;
   logic                    initial_credit;
 
   // Head entry
@@ -46,7 +47,17 @@ module snoop_probe_queue
   assign push = in_command[LC_VALID_BIT] && !(issue && !queued);
 
   // Pointers and occupancy
-  always_ff @(posedge clk) begin
+  // The gate opens on a valid input or any occupied entry, both straight
+  // from registers, because push and pop lie on the slice's longest path.
+  // Neither can be true while both are low.
+  snoop_clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     (in_command[LC_VALID_BIT] || (|occupied_q) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
       occupied_q <= '0;
       write_pointer_q <= PROBE_DEPTH'(1);

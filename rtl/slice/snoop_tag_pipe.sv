@@ -25,6 +25,7 @@ module snoop_tag_pipe
   logic                 write_slot_q;
   logic                 sweeping_q;
   logic [SET_WIDTH-1:0] sweep_set_q;
+  logic                 sweep_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -34,12 +35,20 @@ module snoop_tag_pipe
     end
   end
 
-  // Every way is written at every edge of the sweep, 128 cycles in all
-  always_ff @(posedge clk) begin
+  // Every way is written at every edge of the sweep, 128 cycles in all.
+  // The counter is clocked only in reset and while the sweep runs.
+  snoop_clock_gate u_sweep_gate (
+    .clk        (clk),
+    .enable     (sweeping_q || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
     if (!rst_n) begin
       sweeping_q <= 1'b1;
       sweep_set_q <= '0;
-    end else if (sweeping_q) begin
+    end else begin
       sweep_set_q <= sweep_set_q + 1'b1;
       if (sweep_set_q == SET_WIDTH'(LINE_SETS - 1)) begin
         sweeping_q <= 1'b0;

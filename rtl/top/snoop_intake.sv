@@ -7,6 +7,7 @@ module snoop_intake
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   // Command port
   input  logic                  cmd_valid,
@@ -98,9 +99,19 @@ module snoop_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_q[write_pointer_q] <= incoming;
+  // Each entry is clocked only when a command is accepted into it
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_clk;
+
+    snoop_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && write_pointer_q == 1'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[i] <= incoming;
     end
   end
 

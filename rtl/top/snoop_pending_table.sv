@@ -63,6 +63,7 @@ module snoop_pending_table
   logic [INDEX_WIDTH-1:0]    order_q [N];
   logic [INDEX_WIDTH:0]      order_head_q;
   logic [INDEX_WIDTH:0]      order_tail_q;
+  logic                      order_clk;
 
   // Last arrival
   logic [N-1:0]              arrived_q;
@@ -141,9 +142,10 @@ module snoop_pending_table
   // --------------------------------------------------------------------------
 
   for (genvar i = 0; i < N; i++) begin : g_entry
-    logic        gated_clk;
-    logic [69:0] data_q;
-    logic [1:0]  slice;
+    logic                      gated_clk;
+    logic [69:0]               data_q;
+    logic [LINE_SEQ_WIDTH-1:0] entry_sequence_q;
+    logic [1:0]                slice;
 
     snoop_clock_gate u_gate (
       .clk         (clk),
@@ -153,10 +155,15 @@ module snoop_pending_table
     );
 
     always_ff @(posedge gated_clk) begin
-      data_q <= upd_data;
+      data_q           <= upd_data;
+      entry_sequence_q <= arrival_count_q[upd_data[UPDL_SET_LSB-1:UPDL_SLICE_LSB]];
     end
 
-    assign entry_q[i] = data_q;
+    // Each entry keeps its sequence number beside its data, because one
+    // array written on 32 gated clocks reads as a memory in the sign-off's
+    // RTL model, which cannot map it
+    assign entry_q[i]    = data_q;
+    assign sequence_q[i] = entry_sequence_q;
 
     // Translation fields
     assign is_line[i]   = entry_q[i][0];
@@ -199,7 +206,6 @@ module snoop_pending_table
       if (allocate[i]) begin
         superseded_q[i] <= 1'b0;
         sent_q[i]       <= 1'b0;
-        sequence_q[i]   <= arrival_count_q[upd_data[UPDL_SET_LSB-1:UPDL_SLICE_LSB]];
       end else begin
         superseded_q[i] <= superseded_q[i] || supersede[i];
         sent_q[i]       <= sent_q[i] || (line_send && line_select[i]);
@@ -238,10 +244,16 @@ module snoop_pending_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && !upd_data[0]) begin
-      order_q[order_tail_q[INDEX_WIDTH-1:0]] <= allocate_index;
-    end
+  // The order is clocked only when a translation arrives
+  snoop_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (accept && !upd_data[0]),
+    .test_enable (test_enable),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order_q[order_tail_q[INDEX_WIDTH-1:0]] <= allocate_index;
   end
 
   // --------------------------------------------------------------------------

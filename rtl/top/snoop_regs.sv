@@ -7,6 +7,7 @@ module snoop_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Block events
   input  logic        block_ready,
@@ -45,6 +46,7 @@ module snoop_regs
 
   logic        request_synced;
   logic        take;
+  logic        log_clk;
   logic        write_err_status;
   logic        write_ecc_inject;
   logic        write_scratch;
@@ -119,18 +121,30 @@ module snoop_regs
     err_status_next[3] = err_status_next[3] || error_uncorrectable;
   end
 
-  // The logged way is uncorrectable when its syndrome shows a double error
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_status_q <= '0;
-      err_log_q    <= '0;
     end else begin
       err_status_q <= err_status_next;
-      if (error_valid) begin
-        err_log_q <= {error_syndrome, error_way, error_set, error_slice, !error_syndrome[6] && error_syndrome[5:0] != '0, 1'b1};
-      end else if (write_err_status && err_status_next[3:2] == 2'b00) begin
-        err_log_q[0] <= 1'b0;
-      end
+    end
+  end
+
+  // The log is clocked only for an error, a status write or reset
+  snoop_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (error_valid || write_err_status || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (log_clk)
+  );
+
+  // The logged way is uncorrectable when its syndrome shows a double error
+  always_ff @(posedge log_clk) begin
+    if (!rst_n) begin
+      err_log_q <= '0;
+    end else if (error_valid) begin
+      err_log_q <= {error_syndrome, error_way, error_set, error_slice, !error_syndrome[6] && error_syndrome[5:0] != '0, 1'b1};
+    end else if (write_err_status && err_status_next[3:2] == 2'b00) begin
+      err_log_q[0] <= 1'b0;
     end
   end
 

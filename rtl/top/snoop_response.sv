@@ -6,6 +6,7 @@ module snoop_response
   import snoop_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           test_enable,
   input  logic                           enable,
   input  logic [NUM_SLICES*LANE_RSP-1:0] station_lanes,
 
@@ -22,17 +23,28 @@ module snoop_response
   output logic [6:0]                     error_syndrome
 );
 
-  logic [LANE_RSP-1:0]   response_q [NUM_SLICES];
-  logic [NUM_SLICES-1:0] probe_result;
-  logic [NUM_SLICES-1:0] corrected;
-  logic [NUM_SLICES-1:0] uncorrectable;
-  logic [NUM_SLICES-1:0] lane_error;
+  logic [NUM_SLICES*LANE_RSP-1:0] register_lanes;
+  logic [LANE_RSP-1:0]            response_q [NUM_SLICES];
+  logic [NUM_SLICES-1:0]          probe_result;
+  logic [NUM_SLICES-1:0]          corrected;
+  logic [NUM_SLICES-1:0]          uncorrectable;
+  logic [NUM_SLICES-1:0]          lane_error;
 
-  // Response register
+  // Response register. A lane's fields hold while its valid bit is low, and
+  // every field below is read only with valid.
+  snoop_lane_register #(
+    .LANES      (NUM_SLICES),
+    .LANE_WIDTH (LANE_RSP),
+    .CREDIT_BIT (LR_CREDIT_BIT)
+  ) u_register (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .data_in     (station_lanes),
+    .data_out    (register_lanes)
+  );
+
   for (genvar n = 0; n < NUM_SLICES; n++) begin : g_lane
-    always_ff @(posedge clk) begin
-      response_q[n] <= station_lanes[n*LANE_RSP +: LANE_RSP];
-    end
+    assign response_q[n] = register_lanes[n*LANE_RSP +: LANE_RSP];
 
     // Lane decode
     assign credit_return[n] = enable && response_q[n][LR_CREDIT_BIT];

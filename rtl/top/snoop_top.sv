@@ -114,6 +114,7 @@ module snoop_top
   snoop_intake u_intake (
     .clk         (clk),
     .rst_n       (link_rst_n),
+    .test_enable (scan_en),
     .cmd_valid   (cmd_valid),
     .cmd_data    (cmd_data),
     .cmd_ready_q (cmd_ready_q),
@@ -134,6 +135,7 @@ module snoop_top
     .clk            (clk),
     .rst_n          (link_rst_n),
     .test_mode      (test_mode),
+    .test_enable    (scan_en),
     .read_set       (macro_read_set),
     .macro_word     (macro_word),
     .writeback      (writeback),
@@ -273,12 +275,14 @@ module snoop_top
   );
 
   // Command station at the east edge of the top region, lane n for slice n
-  snoop_bus_station #(
-    .WIDTH (CMD_BUS)
+  snoop_lane_register #(
+    .LANES      (NUM_SLICES),
+    .LANE_WIDTH (LANE_CMD)
   ) u_cmd_station (
-    .clk      (clk),
-    .data_in  (launch_lanes),
-    .data_out (cmd_station_lanes)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .data_in     (launch_lanes),
+    .data_out    (cmd_station_lanes)
   );
 
   // ==========================================================================
@@ -386,12 +390,15 @@ module snoop_top
   );
 
   // Response station at the east edge of the top region
-  snoop_bus_station #(
-    .WIDTH (RSP_BUS)
+  snoop_lane_register #(
+    .LANES      (NUM_SLICES),
+    .LANE_WIDTH (LANE_RSP),
+    .CREDIT_BIT (LR_CREDIT_BIT)
   ) u_rsp_station (
-    .clk      (clk),
-    .data_in  (west_rsp[0]),
-    .data_out (rsp_station_lanes)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .data_in     (west_rsp[0]),
+    .data_out    (rsp_station_lanes)
   );
 
   // ==========================================================================
@@ -411,6 +418,7 @@ module snoop_top
   // carry what the slices drove before their reset
   snoop_response u_response (
     .clk                 (clk),
+    .test_enable         (scan_en),
     .enable              (sweep_done),
     .station_lanes       (rsp_station_lanes),
     .credit_return       (credit_return),
@@ -458,6 +466,7 @@ module snoop_top
   snoop_regs u_regs (
     .clk                 (clk),
     .rst_n               (link_rst_n),
+    .test_enable         (scan_en),
     .block_ready         (block_ready),
     .update_dropped      (update_dropped),
     .bad_command         (bad_command),

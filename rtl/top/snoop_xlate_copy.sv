@@ -8,6 +8,7 @@ module snoop_xlate_copy
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
+  input  logic                   test_enable,
 
   // Read
   input  logic [XSET_WIDTH-1:0]  read_set,
@@ -95,8 +96,19 @@ module snoop_xlate_copy
       end
     end
 
-    // The write made at an edge is recorded for the read made at that edge
-    always_ff @(posedge clk) begin
+    // The write made at an edge is recorded for the read made at that edge.
+    // The record is clocked only with a write, since the compare reads it
+    // only while last_valid_q is set.
+    logic last_clk;
+
+    snoop_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (write_enable_q[way]),
+      .test_enable (test_enable),
+      .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
       last_set_q[way]  <= write_set_q[way];
       last_word_q[way] <= write_word_q[way];
     end
