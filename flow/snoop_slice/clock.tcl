@@ -16,8 +16,9 @@ foreach way $ways {
 
 # Tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter {*}[flow_setting CTS_OPTIONS {}]
+  -sink_clustering_buffer $clock_sink_buffer -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -max_sink_slew $clock_sink_slew \
+  {*}[flow_setting CTS_OPTIONS {}]
 
 # A clock net is free of gates when buffers and inverters alone lead back
 # from it to the clock port

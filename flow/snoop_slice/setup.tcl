@@ -113,6 +113,8 @@ set spare_search       15.0
 set clock_layer            M5
 set clock_root_buffer      BUFx12_ASAP7_75t_R
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_sink_buffer      BUFx8_ASAP7_75t_R
+set clock_sink_slew        45
 set clock_cluster_size     20
 set clock_cluster_diameter 20
 set way_clock_pin          clk

@@ -129,10 +129,16 @@ set spare_search       15.0
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# Tree plan (integration notes, clock trees). Without a skew bound the
+# builder spent its timing effort on skew and took BUFx12f for every cell of
+# the tree; the bound and the sink driver leave the large cells to the upper
+# levels.
 set clock_root_cell    BUFx12f_ASAP7_75t_L
-set clock_buffer_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffer_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_sink_buffer  BUFx6f_ASAP7_75t_L
 set clock_sink_slew    45
 set clock_cluster_size 20
+set clock_max_skew     25
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 set hold_margin        10
 set shift_hold_margin  20
