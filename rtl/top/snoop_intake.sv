@@ -99,9 +99,12 @@ module snoop_intake
     end
   end
 
-  // Each entry is clocked only when a command is accepted into it
+  // Each entry is clocked only when a command is accepted into it. An entry
+  // is a register of its own, because one array written on two gated clocks
+  // reads as a memory in the sign-off's RTL model.
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic entry_clk;
+    logic     entry_clk;
+    command_t entry_data_q;
 
     snoop_clock_gate u_gate (
       .clk         (clk),
@@ -111,8 +114,10 @@ module snoop_intake
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q[i] <= incoming;
+      entry_data_q <= incoming;
     end
+
+    assign entry_q[i] = entry_data_q;
   end
 
 endmodule
