@@ -103,6 +103,11 @@ if {$step eq "report"} {
     lappend buses "response from slice $index"
   }
   set paths {"between registers" "from input ports" "to output ports"}
+  set gates {"top's clock gates" "slices' clock gates"}
+
+  # Every clock gate's enable keeps one setup margin at SS, on top of the
+  # gate's own check and its earlier clock, whatever drives the enable
+  set gate_margin [setting FLAT_GATE_MARGIN 30]
   set columns {{setup slow} {hold slow} {hold fast}}
 
   set source [setting FLAT_SOURCE "routed netlists with extracted parasitics"]
@@ -110,7 +115,7 @@ if {$step eq "report"} {
   puts $report "Flat timing of snoop_top in mode $mode, from $source."
   puts $report ""
   set rule "====================== ==================== ==================== ===================="
-  foreach {title rows} [list Bus $buses Paths $paths] {
+  foreach {title rows} [list Bus $buses Paths $paths "Gate enables" $gates] {
     puts $report $rule
     puts $report [format "%-22s %-20s %-20s %-20s" $title "Setup at SS" "Hold at SS" "Hold at FF"]
     puts $report $rule
@@ -124,6 +129,19 @@ if {$step eq "report"} {
     puts $report $rule
     puts $report ""
   }
+
+  foreach row $gates {
+    set value ""
+    if {[dict exists $figures $row {setup slow}]} {
+      set value [dict get $figures $row {setup slow}]
+    }
+    if {[string is double -strict $value] && $value < $gate_margin} {
+      puts "flat: $row keep [show $value] of setup at SS, under the margin of $gate_margin ps"
+      incr failed
+    }
+  }
+  puts $report "Clock gate enables keep a setup margin of $gate_margin ps at SS beyond the gate's own check."
+  puts $report ""
 
   if {![llength $references]} {
     puts "flat: no port budget reference"
@@ -269,6 +287,22 @@ proc lane_pins {slice port width} {
   return $pins
 }
 
+# Enable pins of the clock gates, the top's own and those inside the slices
+proc gate_enable_pins {inside_slices} {
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $cell]
+    if {[string match u_slice* $name] == $inside_slices} {
+      lappend pins [get_pins $name/ENA]
+    }
+  }
+  if {![llength $pins]} {
+    puts "FLAT TIMING FAIL: no clock gate found ([expr {$inside_slices ? "slices" : "top"}])"
+    exit 1
+  }
+  return $pins
+}
+
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 set checks  [dict get {slow {{setup max} {hold min}} fast {{hold min}}} $corner]
@@ -285,6 +319,8 @@ foreach check $checks {
   puts $figures [list "between registers" $type [worst_internal_slack $delay]]
   puts $figures [list "from input ports" $type [worst_slack $delay -from $inputs]]
   puts $figures [list "to output ports" $type [worst_slack $delay -to $outputs]]
+  puts $figures [list "top's clock gates" $type [worst_slack $delay -to [gate_enable_pins 0]]]
+  puts $figures [list "slices' clock gates" $type [worst_slack $delay -to [gate_enable_pins 1]]]
 
   set paths_file $out_dir/${mode}_${type}_$corner.rpt
   report_checks -path_delay $delay -corner $corner -group_path_count 5 > $paths_file

@@ -80,10 +80,10 @@ set rows [dict create]
 foreach row [$db_block getRows] {
   dict lappend rows [[$row getBBox] yMin] $row
 }
-set fixed_boxes {}
+set fixed_cells {}
 foreach inst [$db_block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
-    lappend fixed_boxes [$inst getBBox]
+    lappend fixed_cells $inst
   }
 }
 
@@ -137,19 +137,46 @@ foreach span [lrange [channel_spans] 0 3] {
     }
     set site_width [[$row getSite] getWidth]
     set row_x [[$row getBBox] xMin]
-    set cursor [expr {$row_x + ($x - $row_x) / $site_width * $site_width}]
-    foreach inst $part {
-      $inst setOrient [$row getOrient]
-      $inst setLocation $cursor $row_y
-      $inst setPlacementStatus LOCKED
-      set box [$inst getBBox]
-      foreach fixed $fixed_boxes {
-        if {[$box xMin] < [$fixed xMax] && [$box xMax] > [$fixed xMin]
-            && [$box yMin] < [$fixed yMax] && [$box yMax] > [$fixed yMin]} {
-          error "spares: [$inst getName] overlaps a fixed cell in its channel"
+    set row_end [[$row getBBox] xMax]
+
+    # The cells go in order from the centred site, and step over any tap
+    # that the rows of a narrower top region bring into the channel. If the
+    # row's end is reached, they start again from its west end.
+    set placed 0
+    foreach start [list [expr {$row_x + ($x - $row_x) / $site_width * $site_width}] $row_x] {
+      set cursor $start
+      set placed 1
+      foreach inst $part {
+        $inst setPlacementStatus PLACED
+        $inst setOrient [$row getOrient]
+        set stepped 1
+        while {$stepped} {
+          set stepped 0
+          $inst setLocation $cursor $row_y
+          set box [$inst getBBox]
+          foreach fixed_cell $fixed_cells {
+            set fixed [$fixed_cell getBBox]
+            if {[$box xMin] < [$fixed xMax] && [$box xMax] > [$fixed xMin]
+                && [$box yMin] < [$fixed yMax] && [$box yMax] > [$fixed yMin]} {
+              set cursor [expr {$row_x + ([$fixed xMax] - $row_x + $site_width - 1) / $site_width * $site_width}]
+              set stepped 1
+              break
+            }
+          }
         }
+        if {[[$inst getBBox] xMax] > $row_end} {
+          set placed 0
+          break
+        }
+        $inst setPlacementStatus LOCKED
+        incr cursor [[$inst getMaster] getWidth]
       }
-      incr cursor [[$inst getMaster] getWidth]
+      if {$placed} {
+        break
+      }
+    }
+    if {!$placed} {
+      error "spares: cluster $prefix does not fit its channel row at [dbu_to_um $row_y] beside the fixed cells"
     }
   }
   puts "spares: cluster $prefix in the channel from [format %.3f $west] to [format %.3f $east] um"
