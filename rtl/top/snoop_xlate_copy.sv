@@ -41,8 +41,6 @@ module snoop_xlate_copy
   logic [XSET_WIDTH-1:0]  write_set_q [2];
   logic [XWORD_WIDTH-1:0] write_word_q [2];
   logic [1:0]             last_valid_q;
-  logic [XSET_WIDTH-1:0]  last_set_q [2];
-  logic [XWORD_WIDTH-1:0] last_word_q [2];
 
   // --------------------------------------------------------------------------
   // Initialization sweep
@@ -98,8 +96,12 @@ module snoop_xlate_copy
 
     // The write made at an edge is recorded for the read made at that edge.
     // The record is clocked only with a write, since the compare reads it
-    // only while last_valid_q is set.
-    logic last_clk;
+    // only while last_valid_q is set. Each way's record is a register of
+    // its own, since one array written on the two ways' gated clocks reads
+    // as a memory in the sign-off's RTL model.
+    logic                   last_clk;
+    logic [XSET_WIDTH-1:0]  last_set_q;
+    logic [XWORD_WIDTH-1:0] last_word_q;
 
     snoop_clock_gate u_last_gate (
       .clk         (clk),
@@ -109,13 +111,13 @@ module snoop_xlate_copy
     );
 
     always_ff @(posedge last_clk) begin
-      last_set_q[way]  <= write_set_q[way];
-      last_word_q[way] <= write_word_q[way];
+      last_set_q  <= write_set_q[way];
+      last_word_q <= write_word_q[way];
     end
 
     assign last_valid[way] = last_valid_q[way];
-    assign last_set[way]   = last_set_q[way];
-    assign last_word[way]  = last_word_q[way];
+    assign last_set[way]   = last_set_q;
+    assign last_word[way]  = last_word_q;
   end
 
   // --------------------------------------------------------------------------
