@@ -130,22 +130,23 @@ foreach span [lrange [channel_spans] 0 3] {
   lassign $span west east
   set x [expr {round(($west + $east) / 2.0 * $units - $width / 2.0)}]
   set y [expr {[um_to_dbu $channel_cell_y] + 5 * $row_height}]
-  foreach part [list $lower $upper] row_y [list $y [expr {$y + $row_height}]] {
-    set row [row_under $rows $x $row_y $width]
-    if {$row eq ""} {
-      error "spares: no channel row at [dbu_to_um $row_y] for cluster $prefix"
-    }
-    set site_width [[$row getSite] getWidth]
-    set row_x [[$row getBBox] xMin]
-    set row_end [[$row getBBox] xMax]
-
-    # The cells go in order from the centred site, and step over any tap
-    # that the rows of a narrower top region bring into the channel. If the
-    # row's end is reached, they start again from its west end.
-    set placed 0
-    foreach start [list [expr {$row_x + ($x - $row_x) / $site_width * $site_width}] $row_x] {
-      set cursor $start
-      set placed 1
+  # The cells go in order from the centred site, and step over any tap that
+  # the rows of a narrower top region bring into the channel. If a row's end
+  # is reached, both rows start again one site further west, so that the
+  # cluster stays together.
+  set site_width [[[lindex [dict get $rows $y] 0] getSite] getWidth]
+  set max_shift [expr {[um_to_dbu 2.0] / $site_width}]
+  set placed 0
+  for {set shift 0} {$shift <= $max_shift && !$placed} {incr shift} {
+    set placed 1
+    foreach part [list $lower $upper] row_y [list $y [expr {$y + $row_height}]] {
+      set row [row_under $rows $x $row_y $width]
+      if {$row eq ""} {
+        error "spares: no channel row at [dbu_to_um $row_y] for cluster $prefix"
+      }
+      set row_x [[$row getBBox] xMin]
+      set row_end [[$row getBBox] xMax]
+      set cursor [expr {$row_x + ($x - $row_x) / $site_width * $site_width - $shift * $site_width}]
       foreach inst $part {
         $inst setPlacementStatus PLACED
         $inst setOrient [$row getOrient]
@@ -168,16 +169,18 @@ foreach span [lrange [channel_spans] 0 3] {
           set placed 0
           break
         }
-        $inst setPlacementStatus LOCKED
         incr cursor [[$inst getMaster] getWidth]
       }
-      if {$placed} {
+      if {!$placed} {
         break
       }
     }
-    if {!$placed} {
-      error "spares: cluster $prefix does not fit its channel row at [dbu_to_um $row_y] beside the fixed cells"
-    }
+  }
+  if {!$placed} {
+    error "spares: cluster $prefix does not fit its channel rows within 2 um west of the channel's centre, beside the fixed cells"
+  }
+  foreach inst [concat $lower $upper] {
+    $inst setPlacementStatus LOCKED
   }
   puts "spares: cluster $prefix in the channel from [format %.3f $west] to [format %.3f $east] um"
 }
