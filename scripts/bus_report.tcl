@@ -105,6 +105,15 @@ proc clock_arrival {instance} {
   fail "[get_full_name $instance] has no register clock pin"
 }
 
+# Clock arrival at a clock gate's clock pin
+proc gate_clock_arrival {name} {
+  set pin [get_pins -quiet $name/CLK]
+  if {[llength $pin] != 1} {
+    fail "clock gate $name has no CLK pin"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
 proc cell_kind {instance} {
   if {[get_property $instance is_buffer] || [get_property $instance is_inverter]} {
     return repeater
@@ -124,7 +133,7 @@ proc path_record {path} {
       [cell_kind $instance] [get_full_name [get_nets -of_objects $pin]]]
   }
   set start [get_property [get_property [lindex [get_property $path points] 0] pin] instance]
-  return [dict create points $points clock [clock_arrival $start]]
+  return [dict create points $points clock [clock_arrival $start] slack [get_property $path slack]]
 }
 
 proc local_name {name index} {
@@ -203,6 +212,7 @@ proc bit_record {direction crossings record} {
     end        [lindex $points end 3] \
     wire_delay $wire_delay \
     path_delay [expr {[lindex $points end 1] - [dict get $record clock]}] \
+    slack      [dict get $record slack] \
     segments   $segments]
 }
 
@@ -273,6 +283,7 @@ if {$step eq "timing"} {
       set bus "$direction $target"
       set candidates {}
       set tied {}
+      set gates {}
       for {set bit 0} {$bit < $width} {incr bit} {
         # A strap joins one slice's exit to the next one's entry, and both
         # stand for one pin of the timer, so each slice is passed on one pin
@@ -287,12 +298,16 @@ if {$step eq "timing"} {
           lappend through -through $pin_object
         }
         # A clock gate that the lane's valid bit opens is no register of the
-        # lane, so paths that end at one are left out
+        # lane. Its enable is listed apart, with the slack left after the
+        # gate's own check at its earlier clock.
         set records {}
         foreach path [find_timing_paths {*}$through -path_delay max -group_path_count 1000 \
             -endpoint_path_count 1] {
           set record [path_record $path]
-          if {[string match ICG* [lindex [dict get $record points] end 4]]} {
+          set end_point [lindex [dict get $record points] end]
+          if {[string match ICG* [lindex $end_point 4]]} {
+            lappend gates [list $bit [lindex $end_point 3] [lindex $end_point 1] [dict get $record slack] \
+              [gate_clock_arrival [lindex $end_point 3]]]
             continue
           }
           lappend records $record
@@ -374,7 +389,11 @@ if {$step eq "timing"} {
         }
       }
 
-      dict set buses $bus [dict create width $width tied $tied order $order lanes $lanes bits $matched]
+      if {[llength $gates] == 0} {
+        fail "$bus: no clock gate enable is reached over the bus"
+      }
+      dict set buses $bus [dict create width $width tied $tied order $order lanes $lanes bits $matched \
+        gates $gates]
       puts "bus plan: $bus, [dict size $matched] bits timed, [llength $tied] tied"
     }
   }
@@ -650,6 +669,7 @@ proc channel_text {direction index} {
   return "slice $index to slice [expr {$index - 1}]"
 }
 
+set gate_rows    {}
 set station_rows {}
 set summary_rows {}
 set channel_rows {}
@@ -763,6 +783,25 @@ dict for {bus data} [dict get $timing buses] {
     set live "$live, [range_text $tied %d] tied"
   }
 
+  # Gate enables beside the lane's worst data slack
+  set data_slack {}
+  dict for {bit record} $bits {
+    lappend data_slack [dict get $record slack]
+  }
+  set data_slack [lindex [lsort -real $data_slack] 0]
+  set by_gate {}
+  foreach entry [dict get $data gates] {
+    lassign $entry bit gate arrival slack clock
+    dict lappend by_gate $gate [list $bit $arrival $slack $clock]
+  }
+  dict for {gate entries} $by_gate {
+    set worst [lindex [lsort -real -index 2 $entries] 0]
+    lassign $worst bit arrival slack clock
+    set gate_bits [lsort -integer -unique [lmap entry $entries {lindex $entry 0}]]
+    lappend gate_rows [list [bus_name $bus] [string map {.u_icg ""} $gate] [range_text $gate_bits %d] \
+      [format %.1f $clock] [format %.1f $arrival] [format %.1f $slack] [format %.1f $data_slack]]
+  }
+
   lappend station_rows [list [bus_name $bus] $live [register_text $stations] \
     [range_text $station_x %.3f] [register_text $registers]]
   lappend summary_rows [list [bus_name $bus] $crossed [range_text $lengths %.1f] \
@@ -858,6 +897,12 @@ puts $table "Each bus is measured from its station to its slice register, bit by
 puts $table ""
 rst_table $table {Bus {Slices crossed} {Length (um)} {Repeaters per bit} {Layers by length} \
   {Wire delay (ps)} {Path delay (ps)}} $summary_rows
+
+puts $table "Each clock gate whose enable is reached over a bus is listed below with the bus's"
+puts $table "bits that reach it, at SS. Its slack counts the gate's own check at the clock"
+puts $table "arrival shown, beside the worst slack of the bus's data bits (ps)."
+puts $table ""
+rst_table $table {Bus {Clock gate} Bits {Gate clock} {Enable arrival} {Enable slack} {Data slack}} $gate_rows
 
 puts $table "Inside the slices, each pair of lanes has the figures below for each bit."
 puts $table ""
