@@ -89,6 +89,16 @@ foreach lane {0 1 2} delay $response_in {
 foreach lane {0 1 2 3} delay $response_out {
   set_output_delay {*}$outside -max $delay [lane_ports west_rsp_out 40 $lane]
 }
+
+# Each response lane's valid bit ends at the response station's clock gate,
+# whose check is 13 ps longer than a flop's and whose clock runs up to 47 ps
+# ahead of the top's mean arrival. Its budget outside is larger by that much,
+# taken from the far path's skew allowance.
+set gate_extra 60
+foreach lane {0 1 2 3} delay $response_out {
+  set_output_delay {*}$outside -max [expr {$delay + $gate_extra}] \
+    [get_ports "west_rsp_out\[[expr {$lane * 40}]\]"]
+}
 set_input_delay  {*}$outside -min  20 [get_ports east_rsp_in*]
 set_output_delay {*}$outside -min -20 [get_ports west_rsp_out*]
 
@@ -139,8 +149,15 @@ foreach lane {1 2 3} {
 foreach lane {0 1 2} {
   set west [expr {$lane + 1}]
   set bound [expr {[lindex $response_in $lane] + $feedthrough + [lindex $response_out $west] + $mean_arrival}]
+  set data_out {}
+  for {set bit [expr {$west * 40 + 1}]} {$bit < ($west + 1) * 40} {incr bit} {
+    lappend data_out "west_rsp_out\[$bit\]"
+  }
+  set data_out [get_ports $data_out]
   set_max_delay -ignore_clock_latency $bound \
-    -from [lane_ports east_rsp_in 40 $lane] -to [lane_ports west_rsp_out 40 $west]
+    -from [lane_ports east_rsp_in 40 $lane] -to $data_out
+  set_max_delay -ignore_clock_latency [expr {$bound + $gate_extra}] \
+    -from [get_ports "east_rsp_in\[[expr {$lane * 40}]\]"] -to [get_ports "west_rsp_out\[[expr {$west * 40}]\]"]
 }
 
 # Chain 4 crosses the slice without flops and is bounded like a command lane.

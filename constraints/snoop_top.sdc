@@ -110,10 +110,10 @@ set_output_delay {*}$bus -min 0    [get_ports {ahb_hrdata* ahb_hreadyout ahb_hre
 # Chain 4 holds the AHB flops, a quarter of the period outside
 set_input_delay  {*}$bus -max 500 [get_ports {scan_in[4]}]
 set_input_delay  {*}$bus -min 0   [get_ports {scan_in[4]}]
-# scan_out[4] takes the 310 ps that the other chain outputs take. It carries
-# only what the AHB lockup latch passes on the falling edge of hclk, through
-# the four slices' feedthroughs, so its path is half a period long.
-set_output_delay {*}$bus -max 310 [get_ports {scan_out[4]}]
+# scan_out[4] carries only what the AHB lockup latch passes on the falling
+# edge of hclk, through the four slices' chain 4 feedthroughs, so its path is
+# half a period long. Its budget is what the slices' views leave, less 100 ps.
+set_output_delay {*}$bus -max 430 [get_ports {scan_out[4]}]
 set_output_delay {*}$bus -min 0   [get_ports {scan_out[4]}]
 
 # =============================================================================
