@@ -125,7 +125,7 @@ set hold_margin            10
 set decap_cells            {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
 set decap_clock_reach      3.0
 set decap_register_reach   2.0
-set decap_share            0.3
+set decap_share            0.33
 set decap_keep             0.432
 # A gap keeps 35 % of its width free, in place of half, since with half the
 # base's rows held less decap than release 1.2's (run 057)
