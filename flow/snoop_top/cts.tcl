@@ -39,7 +39,7 @@ $trunk_input disconnect
 # builder's estimate read half the routed slew at the leaves.
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_buffer $clock_sink_buffer -sink_clustering_size $clock_cluster_size \
-  -max_sink_slew $clock_sink_slew -max_skew $clock_max_skew
+  -max_sink_slew $clock_sink_slew -max_slew $clock_leaf_slew -max_skew $clock_max_skew
 
 $trunk_input connect $clock_port_net
 $trunk_root setDoNotTouch 1

@@ -132,11 +132,14 @@ set spare_search       15.0
 # Tree plan (integration notes, clock trees). Without a skew bound the
 # builder spent its timing effort on skew and took BUFx12f for every cell of
 # the tree; the bound and the sink driver leave the large cells to the upper
-# levels.
+# levels. The leaves aim at 4/5 of the sink limit, as the slice's do. Left
+# unset, the aim is the libraries' 33.1 ps, which only BUFx12f meets over
+# a cluster of 20 sinks.
 set clock_root_cell    BUFx12f_ASAP7_75t_L
 set clock_buffer_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_sink_buffer  BUFx6f_ASAP7_75t_L
 set clock_sink_slew    45
+set clock_leaf_slew    36
 set clock_cluster_size 20
 set clock_max_skew     25
 set macro_clock_buffer BUFx4_ASAP7_75t_R
