@@ -41,6 +41,9 @@ CTS_OPTIONS := -max_skew 30
 # $(SIMULATE) FILES --top TOP --seed N +PLUSARGS compiles and runs at once
 SIMULATE := poppy sim
 
+# Bench runs of the RTL that follow one another keep to four threads
+BENCH_SIMULATE := $(SIMULATE) --threads 4 --build-threads 4
+
 # Gate-level netlists run on the kit's cell models without their timing
 GATE_SIMULATE := $(SIMULATE) -nospecify --threads 4 --build-threads 4
 
