@@ -39,7 +39,7 @@ BLOCK_LIBS_snoop_top := build/snoop_slice/layout/snoop_slice_slow.lib
 CI_STAGE_snoop_slice ?= 2_place
 
 # Own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := bus-latency xprop slvt-share check-routed check-spares flat-timing scan-shift view-check power-breakdown
+OWN_CHECKS := bus-latency xprop slvt-share check-routed check-spares flat-timing scan-shift view-check power-breakdown held-check
 
 include tools/tools.mk
 include flow/flow.mk
@@ -203,7 +203,8 @@ CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xpro
             place-snoop_slice check-placed-snoop_slice check-floorplan-snoop_slice \
             early-snoop_slice gds-snoop_slice equiv-snoop_slice abstract-snoop_slice \
             synth-snoop_top early-snoop_top gds-snoop_top equiv-snoop_top \
-            check-routed check-spares flat-timing view-check scan-shift slvt-share bus-plan power-breakdown
+            check-routed check-spares flat-timing view-check scan-shift slvt-share bus-plan power-breakdown \
+            held-check
 
 .PHONY: test ci
 test:

@@ -545,6 +545,11 @@ spare clusters              complete clusters, tied inputs, open outputs, 1.5 to
                             cell area, every register within 25 um of a cluster, and the count
                             and area of decap, on both routed levels
 bus latency                 exactly two cycles each way between the top and every slice port
+held registers              every held register and narrowed clock enable equal to a reference
+                            register that loads whenever the ungated one would, while it is
+                            read, on five bench runs at RTL and on both routed netlists, with
+                            every check read with a changing value and seen to fail on a fault
+                            of its enable
 floorplan check             utilization, keep-outs, pin sides, macro orientation, chains,
                             routing layers, reserved M6 band, channels of 10 um at most,
                             SLVT share of 28% at most

@@ -80,3 +80,53 @@ scan-shift-snoop_top:
 	$(call scan_shift_run,snoop_top,$(SCAN_DIR)/snoop_top/snoop_slice.v $(SCAN_DIR)/snoop_top/snoop_top.v,scan_shift_top_tb)
 
 scan-shift: scan-shift-snoop_slice scan-shift-snoop_top
+
+# =============================================================================
+# Held registers
+# =============================================================================
+
+# Every held register and narrowed clock enable is checked against a
+# reference register that loads whenever the ungated one would, on the locked
+# bench's runs, at RTL and on both routed netlists. A run fails on a check that
+# fires, and the target on a check that is never read with a new value.
+HELD_DIR            := build/held_check
+HELD_SLICE_NETLIST  ?= build/snoop_slice/layout/final.v
+HELD_TOP_NETLIST    ?= build/snoop_top/layout/final.v
+HELD_TESTS          ?= spread shared ecc credits scrub_update
+HELD_FAULTS         := $(sort $(wildcard tests/faults/*.patch))
+HELD_CHECKS         := tests/assertions/held_register.sv tests/assertions/held_lanes.sv tests/assertions/held_table.sv
+HELD_RTL_BINDS      := tests/assertions/held_binds.sv
+HELD_NETLIST_BINDS  := $(HELD_DIR)/netlist/held_binds_netlist.sv
+HELD_NETLIST_MODELS := $(HELD_DIR)/netlist/threshold_models.v
+
+HELD_RUN = python3 tests/assertions/held_check.py --top snoop_tb --names $(HELD_RTL_BINDS)
+
+.PHONY: held-check held-check-rtl held-check-netlist held-faults
+
+held-check-rtl:
+	@rm -rf $(HELD_DIR)/rtl && mkdir -p $(HELD_DIR)/rtl
+	@$(HELD_RUN) --simulate '$(BENCH_SIMULATE)' --out $(HELD_DIR)/rtl --label rtl \
+	  $(addprefix --test +test=,$(HELD_TESTS)) \
+	  $(TEST_SOURCES) tb/snoop_tb.sv $(HELD_CHECKS) $(HELD_RTL_BINDS) | tee $(HELD_DIR)/rtl/report.txt
+
+# Register names in the netlists are taken from their flip-flops, and a
+# register that is not found stops the check
+held-check-netlist: $(HELD_SLICE_NETLIST) $(HELD_TOP_NETLIST)
+	@rm -rf $(HELD_DIR)/netlist && mkdir -p $(HELD_DIR)/netlist
+	@python3 tests/assertions/held_taps.py --template tests/assertions/held_binds_netlist.sv \
+	  --out $(HELD_NETLIST_BINDS) --models $(SCAN_CELL_MODELS) --threshold-models $(HELD_NETLIST_MODELS) \
+	  $(HELD_SLICE_NETLIST) $(HELD_TOP_NETLIST) | tee $(HELD_DIR)/netlist/taps.txt
+	@$(HELD_RUN) --simulate '$(GATE_SIMULATE)' --out $(HELD_DIR)/netlist --label netlist \
+	  $(addprefix --test +test=,$(HELD_TESTS)) \
+	  $(SCAN_CELL_MODELS) $(HELD_NETLIST_MODELS) $(MACRO_MODELS) $(HELD_SLICE_NETLIST) $(HELD_TOP_NETLIST) \
+	  tb/snoop_ref_pkg.sv tb/snoop_tb.sv $(HELD_CHECKS) $(HELD_NETLIST_BINDS) | tee $(HELD_DIR)/netlist/report.txt
+
+held-check: held-check-rtl held-check-netlist
+
+# Each patch in tests/faults narrows or delays one enable in a copy of the
+# RTL, and must make the check that it names fire
+held-faults:
+	@rm -rf $(HELD_DIR)/faults && mkdir -p $(HELD_DIR)/faults
+	@$(HELD_RUN) --simulate '$(BENCH_SIMULATE)' --out $(HELD_DIR)/faults \
+	  $(addprefix --fault ,$(HELD_FAULTS)) \
+	  $(TEST_SOURCES) tb/snoop_tb.sv $(HELD_CHECKS) $(HELD_RTL_BINDS) | tee $(HELD_DIR)/faults/report.txt
