@@ -7,10 +7,13 @@ module power_dump;
 
   string file_name = "activity.vcd";
 
+  // The bench's flag marks the command stream that its throughput figure
+  // counts, so the throughput window can be cut from this dump
   initial begin
     void'($value$plusargs("activity=%s", file_name));
     $dumpfile(file_name);
     $dumpvars(0, snoop_tb.dut);
+    $dumpvars(0, snoop_tb.record_accepts);
   end
 
 endmodule
