@@ -94,7 +94,8 @@ HELD_SLICE_NETLIST  ?= build/snoop_slice/layout/final.v
 HELD_TOP_NETLIST    ?= build/snoop_top/layout/final.v
 HELD_TESTS          ?= spread shared ecc credits scrub_update
 HELD_FAULTS         := $(sort $(wildcard tests/faults/*.patch))
-HELD_CHECKS         := tests/assertions/held_register.sv tests/assertions/held_lanes.sv tests/assertions/held_table.sv
+HELD_CHECKS         := tests/assertions/held_register.sv tests/assertions/held_lanes.sv tests/assertions/held_table.sv \
+                       tests/assertions/held_idle.sv
 HELD_RTL_BINDS      := tests/assertions/held_binds.sv
 HELD_NETLIST_BINDS  := $(HELD_DIR)/netlist/held_binds_netlist.sv
 HELD_NETLIST_MODELS := $(HELD_DIR)/netlist/threshold_models.v

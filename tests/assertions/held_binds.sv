@@ -190,6 +190,18 @@ bind snoop_pending_table held_table #(
   .q     ({<<INDEX_WIDTH{order_q}})
 );
 
+// Order entries written only when a translation update takes the tail
+bind snoop_pending_table held_idle #(
+  .NAME    ("pending_order_idle"),
+  .ENTRIES (N),
+  .WIDTH   (INDEX_WIDTH)
+) u_held_order_idle (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .load  ({N{rst_n && accept && !upd_data[0]}} & (N'(1) << order_tail_q[INDEX_WIDTH-1:0])),
+  .q     ({<<INDEX_WIDTH{order_q}})
+);
+
 // Error log, read by the register block at any time
 bind snoop_regs held_register #(
   .NAME  ("error_log"),

@@ -182,6 +182,19 @@ bind snoop_top held_table #(
   .q     ({{u_pending_table.order_q[31:0][4:0]:q}})
 );
 
+// Order entries written only when a translation update takes the tail
+bind snoop_top held_idle #(
+  .NAME    ("pending_order_idle"),
+  .ENTRIES (32),
+  .WIDTH   (5)
+) u_held_order_idle (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .load  ({32{{{u_pending_table.order_tail_q[5:0]:d}} == {{u_pending_table.order_tail_q[5:0]:q}} + 6'd1}} &
+          (32'd1 << {{u_pending_table.order_tail_q[4:0]:q}})),
+  .q     ({{u_pending_table.order_q[31:0][4:0]:q}})
+);
+
 // Error log
 bind snoop_top held_register #(
   .NAME  ("error_log"),
