@@ -116,6 +116,49 @@ response lane 0 leaves its response launch register. Command lanes 1 to 3
 pass through to east lanes 0 to 2, and east response lanes 0 to 2 to west
 lanes 1 to 3. These feedthroughs hold repeaters only.
 
+The valid bit of a lane (bit 0) opens the clock gate of the lane's fields
+where it is received. In the slice that is ``u_cmd_gate``, behind west
+command lane 0, and in the top the response station's gate of each lane.
+A gate is checked at its own clock pin, which is reached before the flops
+behind it, and its setup is longer than a flop's. The valid bit's budgets
+are set against that check as follows.
+
+* West response output, valid bit of every lane: the lane's budget plus
+  60 ps, so 668, 513, 358 and 203 ps for lanes 0 to 3. The 60 ps were
+  taken from the first routed build of the recovery (run 058), where the
+  station's gates (ICGx2 to ICGx5) had 41 ps of setup at SS against the
+  28 ps of a flop (section 2) and were clocked up to 47 ps ahead of the
+  top's mean arrival. They come out of the far path's skew allowance
+  (section 3), and the feedthrough bound of the valid bit grows by the same
+  60 ps, so that the slice's share stays 150 ps.
+* West command input, valid bit of lane 0: the lane's 650 ps. The gate is
+  inside the slice, and the slice's own timing checks it at the gate's
+  clock with its setup.
+
+On the layout of release 1.3 (run 059) the gates' checks read as follows at
+SS. The top's figures are its own timing with the slices' views.
+
+=============================== ========== ========== ================ ==========
+Gate                            Cell       Setup      Clock vs. flops  Slack
+=============================== ========== ========== ================ ==========
+slice ``u_cmd_gate``            ICGx3      46.4 ps    114.7 ps ahead   327.6 ps
+station lane 0, 1, 3            ICGx2, x3  41.1-41.5  67 ps ahead      216.6 ps
+station lane 2                  ICGx8DC    74.2 ps    52 ps ahead      439.8 ps
+=============================== ========== ========== ================ ==========
+
+Every gate's enable, whatever drives it, keeps one setup margin at SS in
+flat timing, counted after the gate's own check at its own clock pin:
+
+========================================= ========
+Item                                      Value
+========================================= ========
+Setup margin of every clock gate enable   30 ps
+========================================= ========
+
+``make flat-timing`` reports the worst enable of the top's gates and of the
+slices' gates in both modes and fails below the margin. The bus plan lists
+every gate that a bus reaches, per slice, beside the lane's data paths.
+
 5 Feedthroughs
 ==============
 
@@ -180,17 +223,16 @@ register. Case analysis alone does not show it, because the timer keeps the
 SI setup check of a scan flop whatever ``scan_en`` holds. Hold to
 ``scan_out`` stays checked.
 
-At the top, ``scan_out[4]`` takes 310 ps outside from release 1.3 on, as
-the other chain outputs do, in place of a quarter of the AHB period. That
-output carries only what the AHB domain's lockup latch passes on the
-falling edge of ``hclk``, through the four slices' chain 4 feedthroughs,
-so its path is half a period long. In the trial of release 1.3's power
-levers each slice's view gave that feedthrough 73 to 86 ps, against 53 to
-60 ps in release 1.1, because the slice's input buffer of chain 4 was
-placed 12.6 um from its pin and the view lumps that wire onto the pin,
-and the path fell 3.8 ps short of the 500 ps budget (run 056). The base
-of release 1.3 keeps the 310 ps, although its views give 59 to 75 ps at
-SS (run 057).
+At the top, ``scan_out[4]`` carries only what the AHB domain's lockup latch
+passes on the falling edge of ``hclk``, through the four slices' chain 4
+feedthroughs, so its path is half a period long. Its budget is set from the
+slices' views. In the first routed build of the recovery (run 058) the path
+took 64.3 ps through the latch, 77.3 to 82.8 ps through each slice's view
+and 39.2 ps to the pin, and left 537 ps outside at zero slack. Less a margin
+of 100 ps, the skew allowance of section 2, the budget is 430 ps. On the
+views of release 1.3 (65.6 to 74.0 ps a slice, run 059) the port keeps
+163.9 ps at SS. Release 1.2 gave it 500 ps and the base of release 1.3
+310 ps, against views of 59 to 75 ps.
 
 8 Top ports
 ===========
@@ -207,7 +249,8 @@ upd_valid, upd_data, upd_credit     clk      620        0           8
 ahb_* inputs and outputs            hclk     1000       0           8
 scan_en, test_mode, scan_in[3:0]    clk      310        0
 scan_out[3:0]                       clk      310        0           8
-scan_in[4], scan_out[4]             hclk     500        0           8
+scan_in[4]                          hclk     500        0
+scan_out[4]                         hclk     430        0           8
 =================================== ======== ========== =========== =========
 
 Every input is driven by BUFx2_ASAP7_75t_R. The test ports take a quarter of
