@@ -289,21 +289,22 @@ below the band, over the slice's south pins. The trunk, the slice resets,
 
 The top's own tree is built with the trunk and the register files taken off
 the clock. The tree builder then balances the top's registers and the
-branches behind its 164 clock gates against each other, and not against the
+branches behind its 182 clock gates against each other, and not against the
 slices' insertion delay behind the trunk. The trunk is joined to
 the ``clk`` net again at the port, and each register file's two clock pins
 join the nearest leaf buffer of the ungated link tree. The constraints are
 read again after the tree, so that the port budgets count from the new mean
 clock arrival.
 
-The figures of the tree as built are given below.
+The figures of the tree as built are given below (run 059). Section 13
+gives the plan that it is built to.
 
 =============================== ================ ============================================
 Figure                          Value            Note
 =============================== ================ ============================================
-link tree latency               195 to 216 ps    registers and clock gates, not the trunk
-link tree skew                  21 ps            as built
-AHB tree latency                65 to 70 ps
+link tree latency               207 to 222 ps    registers and clock gates, not the trunk
+link tree skew                  15.3 ps          as built
+AHB tree latency                62 to 69 ps
 register files' leaf distance   1.6 to 6.5       from the clock pins to the leaf buffer
 =============================== ================ ============================================
 
@@ -554,14 +555,17 @@ synchronizers_out       no synchronizer flop is a scan flop
 The slice's ``clk`` pin lies on the south edge at x 37.116, under the top's
 band, where the channel's clock repeater drives it. The tree is built by
 ``flow/snoop_slice/clock.tcl`` after placement, and its sinks are the 3,128
-scan flops and the four lockup latches, behind 36 clock gates for the
-queue entries and the tag pipeline stages. The choices are listed below.
+scan flops and the four lockup latches, behind 40 clock gates for the
+queue entries and pointers, the tag pipeline stages, the sweep counter and
+the fields of the input and response launch registers. The choices are listed below.
 
 ======================== ================================ ==============================================
 Item                     Choice                           Reason
 ======================== ================================ ==============================================
 root and tree cells      BUFx12, BUFx8, BUFx4 (RVT)       strong edges at the registers, no SLVT on the tree
+leaf driver              BUFx8                            one size for every cluster of sinks (section 13)
 sink clusters            20 sinks within 20 um            leaf nets stay short on the narrow logic area
+leaf slew                36 ps aim, 45 ps limit           the aim is 4/5 of the limit
 wire estimate            M5, 19 ohm/um                    the platform's 51 ohm/um overstates the tree
 clock routing layers     M4 to M6                         outside both M6 bands, like all slice nets
 skew bound               30 ps                            registers on port paths within 30 ps of the mean
@@ -584,11 +588,11 @@ The table gives the tree as built.
 ======================== ==================
 Figure                   Value
 ======================== ==================
-clock buffers            322 and 8 for the ways, 5 levels
-latency (estimate)       207.8 to 234.2 ps
-skew of the tree         26.4 ps
-slew at a register       37.9 ps at most
-clock wire               7,910 um
+clock buffers            336 and 8 for the ways
+latency (estimate)       212.0 to 235.2 ps
+skew of the tree         23.1 ps
+slew at a register       34.6 ps at most
+clock wire               7,918 um
 ======================== ==================
 
 12 Spare cells and decap
@@ -764,3 +768,59 @@ spare area left                  38.8 um2 (1.77 %)  101.1 um2 (1.94 %)
 clusters untouched               29 of 31           78 of 79
 spare flops used                 none               none
 ================================ ================== ==================
+
+13 Clock tree plan
+==================
+
+Both levels build their link trees to the plan below, which release 1.3
+sets after the base's top tree came out as 374 BUFx12f and no smaller
+buffer. Every setting of the table is passed to the tree builder, so no
+stock value stands in its place.
+
+=========================== ================================== ==================================
+Item                        Slice                              Top
+=========================== ================================== ==================================
+buffer list                 BUFx4, BUFx8, BUFx12 (RVT)         BUFx6f, BUFx8, BUFx12f (LVT)
+root                        BUFx12                             BUFx12f
+leaf driver                 BUFx8                              BUFx6f
+leaf slew                   36 ps aim, 45 ps limit             36 ps aim, 45 ps limit
+sinks per leaf              20, within 20 um                   20
+skew bound                  30 ps                              25 ps
+sinks balanced              3,128 scan flops, 4 lockup         the top's registers and the
+                            latches and 40 gates; the ways     branches of its 182 gates; the
+                            are driven apart (section 11)      trunk, slices and register files
+                                                               are off the tree (section 6.4)
+=========================== ================================== ==================================
+
+The leaf driver is one cell, so the builder does not size the leaves up for
+skew, and the larger buffers are left to the upper levels. The leaf slew is
+aimed at 4/5 of the limit, because without an aim the builder takes the
+libraries' pace of 33.1 ps, which only BUFx12f meets over 20 sinks.
+
+A clock gate stays where placement puts it, between its enable's source and
+its registers, and the builder drives it from the ungated tree and builds
+the gated branch from its output. The wire from a gate to its registers
+therefore switches only at the enable's duty. In the slice a gate lies 22
+um from the centre of its registers (median, 35 um at most), the farthest
+being the probe queue's entry gates, and in the top 4.2 um (median, 59 um
+at most).
+
+The trees before and after the plan are compared below. Power is that of
+the tree's buffers at ``test=spread`` by the power breakdown, in each slice
+context and in the top's own logic with the AHB tree.
+
+=========================== ============================ ============================
+Figure                      Base (run 057)               Release 1.3 (run 059)
+=========================== ============================ ============================
+slice buffers               23 BUFx12, 227 BUFx8,        6 BUFx12, 324 BUFx8,
+                            90 BUFx4 (340)               6 BUFx4 (336)
+slice latency               223.9 to 239.9 ps            212.0 to 235.2 ps
+slice skew                  16.1 ps                      23.1 ps
+slice tree power            0.506 to 0.514 mW            0.397 to 0.412 mW
+top buffers with AHB tree   374 BUFx12f, 7 BUFx8 (381)   50 BUFx12f, 2 BUFx8,
+                                                         479 BUFx6f (531)
+top latency                 193.0 to 202.0 ps            207.0 to 222.3 ps
+top skew                    9.0 ps                       15.3 ps
+top tree power              1.890 mW                     1.205 mW
+=========================== ============================ ============================
+
