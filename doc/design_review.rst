@@ -336,10 +336,9 @@ The plan of release 1.3 (*Snoop-invalidate responder: specification*,
 section 10) was reviewed against the release 1.2 RTL, the patch of
 engineering change 1 and runs 051 to 054 before any change was made. The
 review showed five faults (R15 to R19), each fixed in the plan. Three of
-them (R15 to R17) bind the recovery of the second step, which main does
-not carry yet. Their tests run on the recovery's own commit, and run 056
-gives what they showed on a trial of the recovery's levers, which stays
-in the history at ``cb14d3e``. The runs named are run 055 and run 057,
+them (R15 to R17) bind the recovery of the second step, whose record is
+run 059. Run 056 gives what their tests showed on a trial of the
+recovery's levers, which stays in the history at ``cb14d3e``. The runs named are run 055 and run 057,
 the base and its power breakdown, and run 056, the trial (``runs/``).
 
 The table gives each case with its severity, its fix, the test that covers
@@ -367,10 +366,13 @@ it and its status.
        register.
      - ``+test=link_reset`` and ``+test=credits`` of the locked bench, and
        held-register assertions that valid and credit are never held
-     - open until the recovery. The base holds no field, and both runs
-       pass on it (run 057). On the trial both runs passed on the RTL and
-       the netlists, and 24 held-register assertions passed, each
-       exercised (run 056)
+     - closed, run 059: ``link_reset`` and ``credits`` pass in the
+       sign-off's bench at RTL and at gate level, and the held-register
+       checks of valid and credit in the slice's launch register, both
+       stations and the response register hold at every edge on five bench
+       runs, at RTL and on both routed netlists. Each check fired on a fault
+       of its enable (``tests/faults``), for example ``slice_response_credit
+       ... held 0, reference 1``
    * - R16
      - With the compare-stage registers gated to probes, a line write
        behind a scrubbing probe takes the probe's hit, error and way, and
@@ -381,9 +383,12 @@ it and its status.
        1.2.
      - ``+test=scrub_update`` of the locked bench, and the held-register
        assertions
-     - open until the recovery. The recovery plan leaves the compare
-       stage as it is (section 10), and ``scrub_update`` passes on the
-       base (run 057) and passed on the trial (run 056)
+     - closed, run 059: the compare-stage registers load for every item,
+       ``scrub_update`` passes at RTL and at gate level, and the two
+       held-register checks of the edge-9 registers, for probes and for line
+       writes, pass at RTL and on the slice's netlist. Gating the stage to
+       probes made ``compare_line_write_registers`` fire (held 00000,
+       reference 00001)
    * - R17
      - A clock gate on the credit counters takes its enable from the order
        head, on the top's worst path, and saves little, since each counter
@@ -393,11 +398,10 @@ it and its status.
        for the credit path, and judged with the gates in place.
      - The credit path's slack at SS in the base's record and in the
        recovery's
-     - base covered, run 057: the order head no longer reaches the
-       counters, and their worst setup path reads +209.0 ps at SS by the
-       layout tool, against +58.0 ps in release 1.2. Open for the
-       recovery, whose plan keeps the counters ungated. The trial read
-       +290.6 ps (run 056)
+     - covered, runs 057 and 059: the order head no longer reaches the
+       counters, which stay ungated, and their worst setup path reads
+       +231.4 ps at SS by the layout tool in the recovery (+209.0 ps in the
+       base, +58.0 ps in release 1.2)
    * - R18
      - A cut of 15 % fixed before any breakdown may rest on no lever,
        because release 1.2 already gates most flops and threshold swaps
@@ -422,3 +426,84 @@ it and its status.
        lanes section
      - covered, run 057: the slice's logic takes 1.27 to 1.36 mW over its four
        contexts at ``spread`` on the base
+
+
+4 Release 1.3, step 2
+=====================
+
+The architecture plan's recovery (section 11) was reviewed against the
+trial (run 056) and the base (run 057) before the levers went into
+``rtl/``. The review showed five more faults (R20 to R24). The table gives
+each with the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 26 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Status
+   * - R20
+     - The base's top tree of BUFx12f alone may be a choice the base must
+       keep, so a target that counts the trial's smaller tree may not be
+       reachable by the levers, and the bus lever was counted at its clock
+       pins rather than at its duty.
+     - serious
+     - The tree's cause is found first and both trees are built to a
+       plan. The goals of the architecture plan (9.45, 5.10 and 1.15 mW
+       at ``spread``, 7.9 mW at ``shared``, 6.2 mW at ``latency``) are
+       checked, and each lever is given at its measured duty.
+     - the tree record and ``make power-breakdown`` with its goals
+     - covered, run 059: the builder's leaf slew aim of 33.1 ps, the
+       libraries' pace, took BUFx12f alone; the planned top tree takes
+       1.205 mW against 1.890 mW, and all eight goals are met (block
+       8.734 mW at ``spread``)
+   * - R21
+     - The top's sign-off power figure counts slice 0 four times and each
+       macro twice, and misses the slice reports; an own check on it would
+       re-judge the sign-off command's figure.
+     - serious
+     - The sign-off command's power figures are recorded beside the
+       breakdown's and not judged by an own check. A top figure without
+       the four slice reports is not a measurement.
+     - the breakdown's sign-off section and the release record
+     - covered, run 059: the figures stand beside the breakdown's in its
+       section 9, and only the breakdown's goals are judged
+   * - R22
+     - Gating the AHB write data and the scratch register broke hold in
+       shift mode, where one test clock drives two trees of different
+       insertion delay.
+     - serious
+     - Those registers, and with them the rest of the register access,
+       stay ungated. Hold is met at SS and FF in both modes at each level
+       and flat.
+     - sign-off at both levels and ``make flat-timing`` in both modes
+     - covered, run 059: flat hold between registers +37.6 ps at SS and
+       +9.7 ps at FF in both modes
+   * - R23
+     - A station's gate is opened by a valid bit that crossed up to three
+       slices; a gate is clocked earlier than its flops and has its own
+       setup, and the bus plan stopped counting paths that end at a gate.
+     - serious
+     - One setup margin of 30 ps at SS for every gate enable, whatever its
+       source. The bus plan lists every gate that a bus reaches, per slice.
+       The response valid bit's budget takes 60 ps more outside.
+     - ``make flat-timing`` (gate enables) and ``make bus-plan``
+     - covered, run 059: the top's gates keep 120.4 ps and the slices'
+       53.8 ps at SS; the check was seen to fail with a margin of 100 ps
+       (run 058)
+   * - R24
+     - About a quarter of the ``spread`` run is reset, sweep, fill and
+       drain, where every new gate is shut, so part of the saving is idle
+       saving.
+     - moderate
+     - The breakdown gives the logic over the throughput window (first to
+       1001st acceptance) for the base and the recovery beside the whole
+       run. The goals stay on the whole run.
+     - ``make power-breakdown``, section 8 of its report
+     - covered, run 059: the block saves 2.700 mW in the window and
+       2.719 mW over the whole run
+

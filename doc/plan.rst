@@ -745,3 +745,114 @@ the rest coming from smaller trees. The target of the recovery is set from
 these two figures. Every narrowed enable gets an assertion beside the
 bench that a reader never takes the held register while its value is
 stale, and valid and credit load at every edge.
+
+10.2 Targets
+------------
+
+The recovery's goals are those of the architecture plan (section 11.1),
+taken at TT on the final databases over the whole bench run, with each
+slice in its own context. Logic is the breakdown's count, without the
+macros. ``make power-breakdown``, and with it ``make signoff``, fails
+above any goal, on a missing context, report or workload, and on a line
+that it cannot parse. It was seen to fail on the base's databases, on all
+eight goals (run 059).
+
+========================== ======== =========== ====================
+Goal                       Workload Limit (mW)  Base, run 057 (mW)
+========================== ======== =========== ====================
+block logic                spread   9.45        11.452
+top's own logic            spread   5.10        6.208
+each slice context         spread   1.15        1.265 to 1.360
+block logic                shared   7.9         9.841
+block logic                latency  6.2         8.157
+========================== ======== =========== ====================
+
+The basis of the goals is the trial's saving of 1.88 mW by the levers
+against its own base (run 055) and 0.25 mW by a smaller top tree. The
+targets stay on the whole run, as the base and the sign-off command
+measure it. The breakdown also gives the logic over the throughput window
+of ``spread`` (first to 1001st acceptance), so that the saving in traffic
+can be told from the idle saving of reset, sweep, fill and drain.
+
+10.3 Recovery as built
+----------------------
+
+Each lever of the recovery is listed below with its gates, the enable duty
+measured at ``test=spread`` and the saving of its register groups against
+the base, summed over the four slice contexts for a slice lever (run 059).
+A group's power counts its flops, clock pins included, and its gates. The
+lanes' wires, the logic behind the held registers and the tree above the
+gates are left out, so the levers add up to less than the saving by
+context.
+
+================================== ===== ===== ============= ==========
+Lever                              Flops Gates Enable duty   Saving (mW)
+================================== ===== ===== ============= ==========
+command station lanes              288   4     0.203         0.202
+response station lanes             140   4     0.203         0.101
+top's response register            88    4     0.203         0.054
+pending table sequence numbers     192   32    0.000 - 0.012 0.164
+pending table order                160   1     0.021         0.150
+intake entries                     178   2     0.363         0.079
+translation copy last write        112   2     0.063         0.102
+error log                          21    1     0.008         0.020
+slice command fields               72    1     0.203         0.201
+slice response result and log      35    1     0.203         0.099
+probe queue pointers and occupancy 72    1     0.232 - 0.394 0.181
+sweep counter                      8     1     0.092         0.024
+edge-9 compare registers (R16)     17    none  every edge    none
+all levers                                                   1.375
+================================== ===== ===== ============= ==========
+
+The clock trees are built to a plan (floorplan document, section 13) and
+take 0.685 mW less at the top and 0.102 to 0.117 mW less in each slice
+context. Threshold and size recovery was not taken, because the breakdown
+shows the cells' share of logic power too small for it (0.004 mW a slice
+in run 055). The logic at ``spread`` then reads as follows (mW).
+
+=============== ====== ====== ====== ====== ====================
+Context         Base   Now    Saving Window saving
+=============== ====== ====== ====== ====================
+top's own logic 6.208  4.478  1.730  1.755
+slice 0         1.360  1.115  0.245  0.231
+slice 1         1.288  1.029  0.259  0.253
+slice 2         1.330  1.094  0.236  0.219
+slice 3         1.265  1.017  0.249  0.240
+block           11.452 8.734  2.719  2.700
+=============== ====== ====== ====== ====================
+
+At ``shared`` the block's logic is 6.888 mW and at ``latency`` 5.188 mW.
+
+Every top group that the census still finds clocked at every edge stays
+ungated for the reason below. The slice keeps 34 such flops, in groups of
+at most nine, where a gate would cost about what it saves.
+
+=================================== ===== ===============================================================
+Register group                      Flops Reason
+=================================== ===== ===============================================================
+``u_rob.done_q``                    128   one bit per slot, set by its own response and cleared at
+                                          retirement, so each bit would need a gate of its own
+``u_xlate_copy.write_word_q``,      112   loaded at every edge with the update or write-back word; the
+``write_set_q``                           write decision comes from the order head, on the top's worst
+                                          path, which a gate's earlier clock and setup would shorten
+``u_reconcile.read_q``,             178   load with each issued command, about two thirds of the edges
+``recon_q``                               at ``spread``, and the issue decision lies on the reconcile
+                                          path
+``u_pending_table`` status bits     256   ``valid_q``, ``arrived_q``, ``dead_q``, ``due_q``,
+                                          ``issued_q``, ``sent_q``, ``superseded_q`` and
+                                          ``line_select_q``, one bit per entry with a set and clear of
+                                          its own
+``u_pending_table`` line counters   72    arrival, send and done counts of each slice, six flops each,
+                                          where a gate would save about 0.005 mW
+``u_steer.credit_count_q``          20    the credit counters stay ungated (R17)
+``u_ahb_slave.write_data_q``,       64    stay ungated (R22): in shift mode the AHB tree runs ahead of
+``u_regs.scratch_q``                      the link tree, and a gate there broke hold
+``u_ahb_slave.read_data_q``,        74    on the clock crossing of the register access, held to the
+``address_q``, ``u_regs.read_data_q``     same rule as the write data (R22)
+``u_rob.ack_data_q``                32    loads with every acknowledgment, about two thirds of the edges
+                                          at ``spread``
+smaller groups                      138   fewer than 20 flops each, with the resets and synchronizers
+=================================== ===== ===============================================================
+
+The macro clocks are not gated, because the locked bench's macro models
+apply their stored-bit faults at idle macro edges.
