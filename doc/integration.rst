@@ -263,13 +263,15 @@ Ports                               Clock    Max (ps)   Min (ps)   Load (fF)
 ``scan_in[3:0]``                    clk      310        0
 ``scan_out[3:0]``                   clk      310        0          8
 ``scan_in[4]``                      hclk     500        0
-``scan_out[4]``                     hclk     310        0          8
+``scan_out[4]``                     hclk     430        0          8
 =================================== ======== ========== ========== =========
 
 Setup to ``scan_out[3:0]`` is false in function mode, because those outputs
 carry only what slice 3's lockup latches pass on the falling edge.
 ``scan_out[4]`` carries what the AHB domain's lockup latch passes on the
-falling edge of ``hclk`` and takes 310 ps outside from release 1.3 on. Setup is
+falling edge of ``hclk`` and takes 430 ps outside in release 1.3 (310 ps
+in its base, 500 ps in release 1.2), what the slices' views leave less
+100 ps. Setup is
 signed off at SS and hold at SS and FF, with 5 % on-chip variation. Paths through the macros take 10 % instead and are
 estimates, because the macros have typical views only. The slices' own port
 budgets are internal to the block and are given in
@@ -282,7 +284,8 @@ repaired hold in shift mode in one round, by the flow's own timing from
 changed. Hold at FF in function mode rose from +5.1 to +13.9 ps in the
 same round. The slice's ECO stage made no change.
 
-The worst slacks of run 049 are listed below. The sign-off rows time the
+The worst slacks of run 049 are listed below, and release 1.3's sign-off
+slacks in section 14.2. The sign-off rows time the
 top with the slices as their views. The flat rows come from flat timing of
 both routed levels (``make flat-timing``), which counts the port budgets
 from the register nearest the mean clock arrival at the top's own
@@ -531,3 +534,49 @@ block logic power at spread     n/r                          11.45 mW, macros 71
 ``scan_out[4]`` budget outside  500 ps                       310 ps
 spare clusters, top             79                           84
 =============================== ============================ ============================
+
+
+14 Release 1.3
+==============
+
+14.1 What changes for the chip
+------------------------------
+
+Release 1.3 is the base of section 13 with its logic power recovered. Its
+function, ports, pin edges and layers, outline, supplies, clocks, resets,
+scan chains and their lengths, latency, throughput and credits are those
+of release 1.2, and the ID register reads revision 0x02. Both levels are
+built anew, so every layer changes. The data fields of the top-slice
+lanes, the stations and the response register hold while their lane is
+idle, and further register groups sit behind clock gates (architecture
+plan, section 11), all inside the block. Both clock trees are built to the
+plan of the floorplan document, section 13, and the Liberty views carry
+their new insertion delay.
+
+The one budget that the chip sees change is that of ``scan_out[4]``: 430 ps
+outside in function mode (section 9). The macro clocks are not gated,
+because the locked bench's macro models apply their stored-bit faults at
+idle macro edges, so the macros' Liberty power, 87.1 mW of the sign-off
+command's 167.3 mW for the block at ``test=spread``, is release 1.2's.
+
+14.2 Figures
+------------
+
+The figures of release 1.3 that the chip sees are listed below beside the
+base's, from run 059, the record run on the release's design, with the
+release run's figures in the README.
+
+=============================== ============================ ============================
+Item                            Base (run 057)               Release 1.3 (run 059)
+=============================== ============================ ============================
+top setup / hold, sign-off      +114.0 / +4.5 ps             +125.7 / +12.9 ps
+slice setup / hold, sign-off    +15.6 / +9.8 ps              +17.8 / +9.2 ps
+top static drop                 1.49 % VDD                   1.46 % VDD
+slice static drop               0.60 % VSS                   0.59 % VSS
+power, slice (sign-off count)   35.73 mW                     35.49 mW
+power, block (sign-off count)   170.05 mW                    167.35 mW
+block logic power at spread     11.45 mW, macros 71.5 mW     8.73 mW, macros 71.5 mW
+link tree insertion, top        193 to 202 ps                207 to 222 ps
+``scan_out[4]`` budget outside  310 ps                       430 ps
+=============================== ============================ ============================
+
