@@ -98,6 +98,15 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
 057   top   sign-off        +114.0 n/r    +4.5   n/r      0     cell 5,233   ``057-base-signoff.rst``           SIGNOFF PASS, figures recorded; block
                                                                                                                 logic 11.45 mW at spread, credit path
                                                                                                                 +209.0 ps by the layout tool
+058   slice final           +7.0   n/r    +6.5   n/r      n/r   n/r          ``058-recovery-first-build.rst``   first routed build of the recovery,
+                                                                                                                slice sign-off passed
+058   top   sign-off        +84.7  n/r    +11.9  n/r      n/r   n/r          ``058-recovery-first-build.rst``   rtl group failed on an array on two
+                                                                                                                gated clocks; CI's spare check failed
+                                                                                                                on a split cluster
+059   slice sign-off        +17.8  n/r    +9.2   n/r      0     cell 2,263   ``059-recovery-record.rst``        SIGNOFF PASS, figures recorded
+059   top   sign-off        +125.7 n/r    +12.9  n/r      0     cell 5,219   ``059-recovery-record.rst``        SIGNOFF PASS, figures recorded; block
+                                                                                                                logic 8.73 mW at spread, all eight
+                                                                                                                power goals met; tree plan
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
