@@ -107,6 +107,10 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
 059   top   sign-off        +125.7 n/r    +12.9  n/r      0     cell 5,219   ``059-recovery-record.rst``        SIGNOFF PASS, figures recorded; block
                                                                                                                 logic 8.73 mW at spread, all eight
                                                                                                                 power goals met; tree plan
+060   slice sign-off        +17.8  n/r    +9.2   n/r      0     cell 2,263   ``060-release-1.3.rst``            release 1.3, fresh clone, one call,
+                                                                                                                SIGNOFF PASS under the release bars
+060   top   sign-off        +125.7 n/r    +12.9  n/r      0     cell 5,219   ``060-release-1.3.rst``            SIGNOFF PASS under the release bars,
+                                                                                                                figures equal run 059, own checks pass
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
