@@ -810,16 +810,16 @@ context. Threshold and size recovery was not taken, because the breakdown
 shows the cells' share of logic power too small for it (0.004 mW a slice
 in run 055). The logic at ``spread`` then reads as follows (mW).
 
-=============== ====== ====== ====== ====== ====================
+=============== ====== ====== ====== ==============
 Context         Base   Now    Saving Window saving
-=============== ====== ====== ====== ====================
+=============== ====== ====== ====== ==============
 top's own logic 6.208  4.478  1.730  1.755
 slice 0         1.360  1.115  0.245  0.231
 slice 1         1.288  1.029  0.259  0.253
 slice 2         1.330  1.094  0.236  0.219
 slice 3         1.265  1.017  0.249  0.240
 block           11.452 8.734  2.719  2.700
-=============== ====== ====== ====== ====================
+=============== ====== ====== ====== ==============
 
 At ``shared`` the block's logic is 6.888 mW and at ``latency`` 5.188 mW.
 
@@ -848,7 +848,8 @@ Register group                      Flops Reason
 ``u_ahb_slave.write_data_q``,       64    stay ungated (R22): in shift mode the AHB tree runs ahead of
 ``u_regs.scratch_q``                      the link tree, and a gate there broke hold
 ``u_ahb_slave.read_data_q``,        74    on the clock crossing of the register access, held to the
-``address_q``, ``u_regs.read_data_q``     same rule as the write data (R22)
+``address_q``,                            same rule as the write data (R22)
+``u_regs.read_data_q``
 ``u_rob.ack_data_q``                32    loads with every acknowledgment, about two thirds of the edges
                                           at ``spread``
 smaller groups                      138   fewer than 20 flops each, with the resets and synchronizers
