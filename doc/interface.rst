@@ -44,7 +44,7 @@ ack_data       out   32     west    acknowledgment word (section 3.2)
 upd_valid      in    1      north   update valid
 upd_data       in    80     north   update word (section 3.3)
 upd_credit     out   1      north   one pulse for each update credit returned
-hclk           in    1      north   AHB clock, 500 MHz, asynchronous to clk
+hclk           in    1      north   AHB clock, up to 500 MHz, asynchronous to clk
 hresetn        in    1      north   AHB reset, active low, asynchronous assertion
 ahb_hsel       in    1      north   slave select
 ahb_haddr      in    12     north   byte address
@@ -230,7 +230,9 @@ line way hits, ERROR when no way hits and at least one way read has an
 uncorrectable error, and MISS otherwise. ``corrected`` and
 ``uncorrectable`` report every way read by the probe, whatever the status.
 Every corrected or uncorrectable error also sets its bit in ``ERR_STATUS``
-and loads ``ERR_LOG`` (section 8).
+and loads ``ERR_LOG`` (section 8). ``ERR_STATUS`` and ``ERR_LOG`` take a
+probe's errors no later than the edge at which its acknowledgment is
+presented.
 
 4.4 Latency and throughput
 --------------------------
@@ -238,7 +240,8 @@ and loads ``ERR_LOG`` (section 8).
 With ``ack_ready`` held high and no other command or update in the block,
 the acknowledgment transfer of a command accepted at edge 0 completes at
 edge 14, or at edge 15 when its probe reaches the slice in a write cycle
-(section 7). No command waits more than 18 edges from acceptance to its
+(section 7). A rejected command's acknowledgment transfer completes at
+edge 6. No command waits more than 18 edges from acceptance to its
 acknowledgment transfer unless the host holds ``ack_ready`` low, another
 command is ahead of it, or the update port takes its resources.
 
@@ -274,8 +277,9 @@ which the entry was freed.
 
 The block counts the credits that the controller holds. Outside reset and
 initialization (section 9), an update that arrives while that count is
-zero is dropped and sets ``ERR_STATUS.update_dropped``. Every other update takes one credit and
-enters the pending table at the edge at which it is transferred.
+zero is dropped and sets ``ERR_STATUS.update_dropped``. Every other update
+takes one credit and enters the pending table at the edge at which it is
+transferred.
 
 6.2 Ordering point
 ------------------
@@ -291,9 +295,9 @@ In an otherwise idle block the reconcile edge of a command accepted at edge
 0 is edge 2. A command held by the same-set rule or by a stall reconciles
 later. Seen from the ports, an update transferred no later than the
 command's acceptance edge is always ordered before it, and one transferred
-after the command's acknowledgment has been issued is always ordered after
-it. In between, either order can be seen, and the same order holds for
-both copies.
+after the command's acknowledgment has been issued (first presented with
+``ack_valid``) is always ordered after it. In between, either order can be
+seen, and the same order holds for both copies.
 
 The translation lookup of a command uses, for each way of its set, the
 word written by the youngest update to that entry that is ordered before
@@ -345,7 +349,9 @@ different translation set, is accepted at one command a cycle for at least
 
 The registers sit in the link domain and are reached through the AHB-Lite
 port at the word addresses below. Addresses not listed read as zero and
-ignore writes, with an OKAY response.
+ignore writes, with an OKAY response unless the link domain is busy
+(section 9). Bits that a register does not list read as zero and ignore
+writes.
 
 ========= ============= ====== ===========================================================
 Address   Name          Access Fields
@@ -354,22 +360,28 @@ Address   Name          Access Fields
 0x004     STATUS        RO     [0] ready: initialization finished, commands accepted
 0x008     ERR_STATUS    W1C    [0] update_dropped, [1] bad_command, [2] corrected,
                                [3] uncorrectable
-0x00C     ERR_LOG       RO     [0] valid, [1] uncorrectable, [3:2] slice, [10:4] set,
-                               [13:11] way, [20:14] syndrome
-0x010     ECC_INJECT    RW     [1:0] mode: 0 none, 1 single, 2 double, 3 as 0
+0x00C     ERR_LOG       RO     [0] valid, [1] uncorrectable: the logged way's error is a
+                               double error, [3:2] slice, [10:4] set, [13:11] way,
+                               [20:14] syndrome
+0x010     ECC_INJECT    RW     [1:0] mode: 0 none, 1 single, 2 double, 3 injects nothing
 0x014     SCRATCH       RW     [31:0] no function
 ========= ============= ====== ===========================================================
 
 Every register resets to zero on a link reset, except ID. ``ERR_LOG`` holds
 the most recent error reported by a probe. When one probe finds errors in
-several ways, the lowest-numbered such way is logged. ``ERR_LOG.valid``
-clears when ``ERR_STATUS`` bits 2 and 3 are both clear after a write.
+several ways, the lowest-numbered such way is logged. Reports of different
+slices are logged in the order in which their results reach the top, which
+can differ from command order. Of reports that reach the top in one cycle,
+the lowest-numbered slice's is logged. ``ERR_LOG.valid`` clears when
+``ERR_STATUS`` bits 2 and 3 are both clear after a write. The other fields
+keep the last report.
 
 A nonzero ``ECC_INJECT.mode`` applies to the next line update that the top
-sends to a slice, and the register returns to zero at that moment. Mode 1
-inverts bit 0 of the stored word after its check bits are computed, and
-mode 2 inverts bits 0 and 1, so a later probe of that entry sees a single
-or a double error.
+sends to a slice, and the register returns to zero at that moment. When
+line updates to more than one slice are pending, which of them takes it is
+free. Mode 1 inverts bit 0 of the stored word after its check bits are
+computed, and mode 2 inverts bits 0 and 1, so a later probe of that entry
+sees a single or a double error.
 
 9 Resets and initialization
 ===========================
@@ -386,25 +398,30 @@ the credits and the registers, and sweeps both copies to the all-zero
 entry: 64 cycles at the top and 128 in each slice. Each slice then returns
 its ``PROBE_DEPTH`` queue credits, one a cycle. ``STATUS.ready`` and
 ``cmd_ready`` rise only after the top's sweep has finished and every slice
-has returned all its credits. The first update credits are returned from
-that edge on.
+has returned all its credits. Initialization ends at the edge at which
+``cmd_ready`` rises, and the first update credits are returned from that
+edge on.
 
 While the link domain is in reset or initializing it is busy. An AHB
-transfer that starts while the link domain is busy, or during which it
-becomes busy, ends with an ERROR response and has no effect.
+transfer to any address that starts while the link domain is busy, or
+during which it becomes busy, ends with an ERROR response and has no
+effect. A transfer that the link domain took before a link reset can still
+end with OKAY, and the reset clears what it wrote. A transfer that starts
+within two ``hclk`` cycles after initialization ends can still end with
+ERROR.
 
 ``hresetn`` is asserted asynchronously and released through a two-flop
 synchronizer. ``ahb_hreadyout`` and ``ahb_hresp`` are low from the
 assertion of ``hresetn`` until the second ``hclk`` edge after its release,
 so a transfer placed in that window stays in its address phase and is
 served once the slave has left reset. An AHB reset alone returns the AHB
-slave to idle and leaves every register unchanged. A write that the link domain has taken before the
-AHB reset completes. A transfer cut by the AHB reset before the link
-domain took it has no effect. The first transfer after the reset is served
-normally.
+slave to idle and leaves every register unchanged. A write that the link
+domain has taken before the AHB reset completes. A transfer cut by the AHB
+reset before the link domain took it has no effect.
 
 Each reset can be asserted alone, at any time, in mid-traffic. The first
-transfer after either reset ends is served normally.
+transfer after an AHB reset, and the first that starts two ``hclk`` cycles
+or more after initialization ends, is served normally.
 
 10 Test mode
 ============
