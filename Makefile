@@ -39,7 +39,7 @@ BLOCK_LIBS_snoop_top := build/snoop_slice/layout/snoop_slice_slow.lib
 CI_STAGE_snoop_slice ?= 2_place
 
 # Own checks that make signoff runs beside the sign-off command
-OWN_CHECKS := bus-latency xprop slvt-share check-routed check-spares flat-timing scan-shift view-check power-breakdown held-check
+OWN_CHECKS := bus-latency xprop handshake-reset slvt-share check-routed check-spares flat-timing scan-shift view-check power-breakdown held-check
 
 include tools/tools.mk
 include flow/flow.mk
@@ -199,7 +199,7 @@ signoff: signoff-snoop_top $(OWN_CHECKS) views bus-plan cell-count
 
 # Both levels are built to GDS and checked, short of the whole sign-off run,
 # which needs up to 36 GB
-CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xprop \
+CI_STEPS := synth-snoop_slice bench-snoop_slice bench-snoop_top bus-latency xprop handshake-reset \
             place-snoop_slice check-placed-snoop_slice check-floorplan-snoop_slice \
             early-snoop_slice gds-snoop_slice equiv-snoop_slice abstract-snoop_slice \
             synth-snoop_top early-snoop_top gds-snoop_top equiv-snoop_top \

@@ -545,6 +545,11 @@ spare clusters              complete clusters, tied inputs, open outputs, 1.5 to
                             cell area, every register within 25 um of a cluster, and the count
                             and area of decap, on both routed levels
 bus latency                 exactly two cycles each way between the top and every slice port
+handshake reset             AHB reset released at every clk offset from 15 cycles before link
+                            readiness to 3 after, at five hclk phases, over a write to
+                            ``SCRATCH``, ``ECC_INJECT`` or ``ERR_STATUS`` held in its address
+                            phase, no effect and no injected error after an ERROR response, the
+                            effect after OKAY, and OKAY for a release after readiness
 held registers              every held register and narrowed clock enable equal to a reference
                             register that loads whenever the ungated one would, while it is
                             read, on five bench runs at RTL and on both routed netlists, with

@@ -9,7 +9,7 @@ KIT_CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT
 MACRO_MODELS    := $(wildcard tb/macros/*.sv)
 TEST_SOURCES    := $(RTL_snoop_top) $(MACRO_MODELS) $(KIT_CELL_MODELS) tb/snoop_ref_pkg.sv
 
-.PHONY: bus-latency xprop
+.PHONY: bus-latency xprop handshake-reset
 
 # Two cycles each way between the top's bus registers and every slice
 bus-latency:
@@ -24,6 +24,14 @@ xprop:
 	$(SIMULATE) $(TEST_SOURCES) tests/xprop/xprop_tb.sv --top xprop_tb --seed 1 \
 	  | tee build/tests/xprop.log
 	@grep -q '^XPROP PASS' build/tests/xprop.log
+
+# AHB reset released at every clk offset around link readiness, with a write
+# to SCRATCH, ECC_INJECT or ERR_STATUS held in its address phase
+handshake-reset:
+	@mkdir -p build/tests
+	$(SIMULATE) $(TEST_SOURCES) tests/handshake/handshake_reset_tb.sv --top handshake_reset_tb --seed 1 \
+	  | tee build/tests/handshake_reset.log
+	@grep -q '^HANDSHAKE RESET PASS' build/tests/handshake_reset.log
 
 # =============================================================================
 # Scan shift
