@@ -171,7 +171,8 @@ below:
 
 * Hold ``rst_n`` low for at least eight ``clk`` cycles and ``hresetn`` low
   for at least eight ``hclk`` cycles, with the clock running, because the
-  other flops are reset synchronously.
+  other flops are reset synchronously and the handshake synchronizers, which
+  have no reset, must sample the other domain before the release.
 * After ``rst_n`` is released, wait for ``cmd_ready``. The block first
   sweeps both tag copies (128 cycles in each slice) and then collects 24
   probe-queue credits from each slice, one a cycle, so ``cmd_ready`` rises

@@ -336,9 +336,9 @@ Every signal that crosses between the domains is listed below.
 ========================================= ====== ====== ===================================
 Signal                                    From   To     Scheme
 ========================================= ====== ====== ===================================
-request                                   hclk   clk    two-flop synchronizer
-acknowledge                               clk    hclk   two-flop synchronizer
-link busy (reset or initialization)       clk    hclk   two-flop synchronizer
+request                                   hclk   clk    two-flop synchronizer, no reset
+acknowledge                               clk    hclk   two-flop synchronizer, no reset
+link busy (reset or initialization)       clk    hclk   two-flop synchronizer, no reset
 address, write flag, write data           hclk   clk    held while the request is high
 read data, response                       clk    hclk   held while the acknowledge is high
 ``rst_n`` release                         pin    clk    reset synchronizer
@@ -363,15 +363,19 @@ A transfer runs as follows:
 
 While the synchronized link-busy flag is set, the AHB side ends its transfer
 with an ERROR response and drops its request, and the link side ignores
-requests. Both sides reset the handshake to zero.
+requests. Each reset clears its own side's request or acknowledge register.
+The three synchronizers have no reset. Their clocks run through either
+reset, so at its release they hold a sample of the other domain and never
+show a reset value in its place.
 
 6.3 Resets
 ----------
 
 Both resets are asserted asynchronously and released through two-flop
-synchronizers (``snoop_reset_sync``). All other flops are reset
-synchronously, because no ASAP7 scan flop has an asynchronous reset. The
-link synchronizer's output is asserted without waiting for an edge and forces
+synchronizers (``snoop_reset_sync``). All other flops that have a reset
+are reset synchronously, because no ASAP7 scan flop has an asynchronous
+reset. The handshake synchronizers have none (section 6.2). The
+link reset synchronizer's output is asserted without waiting for an edge and forces
 ``cmd_ready``, ``ack_valid`` and ``upd_credit`` low directly, so no transfer
 completes at an edge at which ``rst_n`` is low. The link reset reaches each
 slice through a reset station in the channel west of it. Each reset must be
@@ -391,9 +395,10 @@ Translation and line copies         swept to the all-zero entry, 64 cycles at   
 Registers                           zero, except ``ID``                         unchanged
 AHB-Lite slave                      transfers end with ERROR until the link     returns to idle
                                     domain is ready
-Transfer in progress                no effect                                   completes if the link side has taken it,
-                                                                                otherwise no effect
-Handshake                           link side to zero                           AHB side to zero
+Transfer in progress                no effect, or OKAY if the link side had     completes if the link side has taken it,
+                                    taken it, and the reset then clears what it otherwise no effect
+                                    wrote
+Handshake                           acknowledge to zero                         request to zero
 After release                       ``cmd_ready`` and ``STATUS.ready`` rise     the first transfer is served normally
                                     once the sweeps end and every slice has
                                     returned its queue credits, then 32

@@ -144,7 +144,7 @@ reason = "each reset asserts asynchronously and is released through its own two-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_slave.request_q*", "u_regs.acknowledge_q*", "u_regs.busy_q*"]
-reason = "the four-phase request and acknowledge and the link-busy flag each pass a two-flop synchronizer"
+reason = "the four-phase request and acknowledge and the link-busy flag each pass a two-flop synchronizer without reset, which samples through either reset, so no reset value stands for the other domain at release"
 
 [[crossing]]
 scheme = "qualified"

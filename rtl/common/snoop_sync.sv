@@ -4,19 +4,16 @@
 
 module snoop_sync (
   input  logic clk,
-  input  logic rst_n,
   input  logic data_in,
   output logic data_out
 );
 
   logic [1:0] stage_q;
 
+  // The stages have no reset. Their clock runs through each reset, so they
+  // hold a sample of the other domain when the reset ends.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_q <= 2'b00;
-    end else begin
-      stage_q <= {stage_q[0], data_in};
-    end
+    stage_q <= {stage_q[0], data_in};
   end
 
   assign data_out = stage_q[1];

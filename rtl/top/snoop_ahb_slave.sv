@@ -50,14 +50,12 @@ module snoop_ahb_slave (
 
   snoop_sync u_acknowledge_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_synced)
   );
 
   snoop_sync u_busy_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
     .data_in  (link_busy),
     .data_out (busy_synced)
   );

@@ -59,7 +59,6 @@ module snoop_regs
 
   snoop_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
     .data_in  (request),
     .data_out (request_synced)
   );
