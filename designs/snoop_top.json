@@ -50,6 +50,7 @@
       "+test=reject",
       "+test=link_reset",
       "+test=ahb_reset",
+      "+test=change_1",
       "+test=random +seed=1"
     ]
   },
