@@ -324,7 +324,10 @@ The slice credit counters of the top are among them, because their load
 condition, the launch of a probe, settles late in the cycle. A line grant
 is charged to its slice's counter one edge after the grant, from the
 registered grant, and the credit checks take that credit off the count
-until then.
+until then. The counters keep release 1.0's setup slack of at least
+148.7 ps at SS, so the top's layout repairs setup at their clock pins
+against an uncertainty of 207 ps, 170 ps above the constraints' 37 ps,
+which leaves room for what routing takes.
 
 6.2 Clock domain crossings
 --------------------------

@@ -35,3 +35,22 @@ proc guard_slice_hold {} {
 proc release_slice_hold {} {
   unset_clock_uncertainty -hold [get_pins u_slice*/clk]
 }
+
+# Setup guard at the credit counters
+#
+# The credit counters keep at least release 1.0's setup slack of 148.7 ps
+# at SS (architecture plan, section 11), which a plain repair to zero does
+# not hold once synthesis moves the steering logic. Setup repair meets a
+# larger uncertainty at their clock pins. It is never in force for the
+# reports or the written constraints.
+proc guard_credit_setup {} {
+  set pins [get_pins -quiet u_steer.credit_count_q*/CLK]
+  if {[llength $pins] == 0} {
+    error "credit setup guard: no credit counter clock pin found"
+  }
+  set_clock_uncertainty -setup $::credit_setup_uncertainty $pins
+}
+
+proc release_credit_setup {} {
+  unset_clock_uncertainty -setup [get_pins u_steer.credit_count_q*/CLK]
+}

@@ -107,7 +107,9 @@ detailed_placement
 # Port budgets follow the tree, so the constraints are read again
 read_sdc $block_sdc
 estimate_parasitics -placement
+guard_credit_setup
 repair_timing -setup
+release_credit_setup
 guard_slice_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -195,7 +195,9 @@ buffer_ports
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design
+guard_credit_setup
 repair_timing -setup
+release_credit_setup
 detailed_placement
 check_placement
 

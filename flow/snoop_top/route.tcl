@@ -17,7 +17,9 @@ global_route -congestion_report_file $layout_dir/4_congestion.rpt -allow_congest
 
 estimate_parasitics -global_routing
 repair_design
+guard_credit_setup
 repair_timing -setup
+release_credit_setup
 guard_slice_hold
 repair_timing -hold -hold_margin $hold_margin
 release_slice_hold

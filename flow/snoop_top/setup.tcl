@@ -151,6 +151,7 @@ set shift_hold_margin  20
 # shift mode against +0.4, run 056)
 set eco_hold_target    3
 set slice_hold_uncertainty 15
+set credit_setup_uncertainty 207
 
 # Decap beside the clock buffers, then the registers (um)
 set decap_cells        {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
