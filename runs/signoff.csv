@@ -21,16 +21,16 @@ snoop_top,bench_ack_latency_cycles,15
 snoop_top,bench_shared_cycles_per_kcmd,1998
 snoop_top,bench_shared_line_cycles_per_kcmd,2000
 snoop_top,bench_spread_cycles_per_kcmd,1000
-snoop_top,cell_area_um2,5219.19
+snoop_top,cell_area_um2,5164.53
 snoop_top,core_area_um2,39489.2
 snoop_top,die_area_um2,39696.8
-snoop_top,excepted_endpoints,1298
+snoop_top,excepted_endpoints,1286
 snoop_top,exceptions,13
-snoop_top,hold_slack_ns,0.012948
+snoop_top,hold_slack_ns,0.008713
 snoop_top,max_delays_ns,13.2412
 snoop_top,period_ns,1.2412
-snoop_top,power_mw,167.349
-snoop_top,setup_slack_ns,0.125736
-snoop_top,synth_cells,20686
+snoop_top,power_mw,167.303
+snoop_top,setup_slack_ns,0.066769
+snoop_top,synth_cells,20807
 snoop_top,timed_endpoints,24553
-snoop_top,wire_length_um,207999
+snoop_top,wire_length_um,204606
