@@ -4,7 +4,7 @@
 
 # $(LAYOUT) comes from the tool include
 BUS_PLAN_DIR := build/bus_plan
-BUS_PLAN_RUN ?= release 1.3
+BUS_PLAN_RUN ?= current
 
 # The routed databases are read as they stand and are no prerequisites, so
 # that the report never starts a rebuild of either level. The script fails
