@@ -223,8 +223,10 @@ clusters and the frozen-layout check before the change was made. The
 review showed five faults (R10 to R14), each fixed in the plan. Three
 further risks of the change (E1 to E3) are listed with the test that
 covers them. The runs named are run 051, the whole sign-off of both ECO
-configurations that recorded the figures of release 1.2, and run 053, the
-release run from a fresh clone (``runs/``).
+configurations that recorded the figures of release 1.2, run 053, the
+release run from a fresh clone, and run 062, the whole sign-off of both
+levels of the current RTL, whose bench holds ``+test=change_1`` with the
+change's tests in it (``runs/``).
 
 The table gives each case with its severity, its fix, the test that covers
 it and its status.
@@ -308,17 +310,20 @@ it and its status.
      - moderate
      - The scrub joins the forwarding select, so the probe behind takes the
        scrubbed word and reports no error for that way.
-     - ``+test=scrub_push``, probes of a line with a single error at gaps of
-       one, two and more read cycles, in every slice
-     - covered, run 051
+     - ``+test=scrub_push`` within ``+test=change_1``, probes of a line with
+       a single error at gaps of one, two and more read cycles, in every
+       slice
+     - covered, run 062: the sign-off bench at RTL and on both netlists of
+       both levels
    * - E2
      - A line update of the same set right after a scrub is overwritten by
        the scrub's write-back.
      - moderate
      - Write-backs keep probe order, so the later update is written last.
-     - ``+test=scrub_update``, an update of the same way and of another way
-       at each offset after the scrubbing push
-     - covered, run 051
+     - ``+test=scrub_update`` within ``+test=change_1``, an update of the
+       same way and of another way at each offset after the scrubbing push
+     - covered, run 062: the sign-off bench at RTL and on both netlists of
+       both levels
    * - E3
      - The router, rerouting the touched nets, draws M6 in the reserved
        fabric band.

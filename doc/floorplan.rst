@@ -296,16 +296,16 @@ join the nearest leaf buffer of the ungated link tree. The constraints are
 read again after the tree, so that the port budgets count from the new mean
 clock arrival.
 
-The figures of the tree as built are given below (run 059). Section 13
+The figures of the tree as built are given below (run 062). Section 13
 gives the plan that it is built to.
 
 =============================== ================ ============================================
 Figure                          Value            Note
 =============================== ================ ============================================
-link tree latency               207 to 222 ps    registers and clock gates, not the trunk
-link tree skew                  15.3 ps          as built
-AHB tree latency                62 to 69 ps
-register files' leaf distance   1.6 to 6.5       from the clock pins to the leaf buffer
+link tree latency               201 to 219 ps    registers and clock gates, not the trunk
+link tree skew                  17.8 ps          as built
+AHB tree latency                63 to 69 ps
+register files' leaf distance   4.8 to 18.2 um   from the clock pins to the leaf buffer
 =============================== ================ ============================================
 
 In shift mode one test clock drives both clock pins, and the AHB tree runs
@@ -803,7 +803,7 @@ the gated branch from its output. The wire from a gate to its registers
 therefore switches only at the enable's duty. In the slice a gate lies 22
 um from the centre of its registers (median, 35 um at most), the farthest
 being the probe queue's entry gates, and in the top 4.2 um (median, 59 um
-at most).
+at most, run 059).
 
 The trees before and after the plan are compared below. Power is that of
 the tree's buffers at ``test=spread`` by the power breakdown, in each slice

@@ -581,3 +581,44 @@ link tree insertion, top        193 to 202 ps                207 to 222 ps
 ``scan_out[4]`` budget outside  310 ps                       430 ps
 =============================== ============================ ============================
 
+
+15 After release 1.3
+====================
+
+15.1 What changes for the chip
+------------------------------
+
+The three synchronizers of the AHB handshake have no reset, so that an AHB
+write that ends with ERROR around the end of initialization has no effect.
+They take a sample of the other domain while a reset is held, which the
+reset rules of section 6 already give: each reset held low for eight
+cycles of its own clock, with that clock running. Software may take an
+ERROR response as a transfer without effect. The interface specification,
+section 9, states the busy rule at its boundaries, and ``hclk`` may run at
+any frequency up to 500 MHz.
+
+The top is synthesized and laid out anew, so every layer of the top
+changes, and the slice's layout, views and GDS are those of release 1.3.
+Ports, pin edges and layers, outline, supplies, clocks, budgets, scan
+chains and their lengths, latency, throughput and credits are unchanged,
+and the ID register reads revision 0x02.
+
+15.2 Figures
+------------
+
+The figures that the chip sees are listed below beside release 1.3's, from
+run 062, the record run of the current design.
+
+=============================== ============================ ============================
+Item                            Release 1.3 (run 059)        Current (run 062)
+=============================== ============================ ============================
+top setup / hold, sign-off      +125.7 / +12.9 ps            +66.8 / +8.7 ps
+slice setup / hold, sign-off    +17.8 / +9.2 ps              +17.8 / +9.2 ps
+top static drop                 1.46 % VDD                   1.46 % VDD
+slice static drop               0.59 % VSS                   0.59 % VSS
+power, slice (sign-off count)   35.49 mW                     35.49 mW
+power, block (sign-off count)   167.35 mW                    167.30 mW
+block logic power at spread     8.73 mW, macros 71.5 mW      8.69 mW, macros 71.5 mW
+link tree insertion, top        207 to 222 ps                201 to 219 ps
+``scan_out[4]`` budget outside  430 ps                       430 ps
+=============================== ============================ ============================
