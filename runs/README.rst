@@ -111,6 +111,14 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
                                                                                                                 SIGNOFF PASS under the release bars
 060   top   sign-off        +125.7 n/r    +12.9  n/r      0     cell 5,219   ``060-release-1.3.rst``            SIGNOFF PASS under the release bars,
                                                                                                                 figures equal run 059, own checks pass
+061   slice sign-off        +17.8  n/r    +9.2   n/r      0     cell 2,263   ``061-handshake-reset.rst``        handshake synchronizers without reset,
+                                                                                                                change 1's tests in the bench, PASS
+061   top   sign-off        +57.0  n/r    +13.9  n/r      0     cell 5,182   ``061-handshake-reset.rst``        SIGNOFF PASS; credit counters +137.3
+                                                                                                                ps, under release 1.0's +148.7
+062   slice sign-off        +17.8  n/r    +9.2   n/r      0     cell 2,263   ``062-credit-guard-record.rst``    SIGNOFF PASS, figures recorded
+062   top   sign-off        +66.8  n/r    +8.7   n/r      0     cell 5,165   ``062-credit-guard-record.rst``    setup guard at the credit counters
+                                                                                                                (+246.9 ps), SIGNOFF PASS, figures
+                                                                                                                recorded, own checks pass
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
