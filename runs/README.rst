@@ -119,6 +119,10 @@ Run   Level Stage           WNS    TNS    Hold   Overflow DRC   Area         Rec
 062   top   sign-off        +66.8  n/r    +8.7   n/r      0     cell 5,165   ``062-credit-guard-record.rst``    setup guard at the credit counters
                                                                                                                 (+246.9 ps), SIGNOFF PASS, figures
                                                                                                                 recorded, own checks pass
+063   slice sign-off        +17.8  n/r    +9.2   n/r      0     cell 2,263   ``063-release-bars.rst``           fresh clone, one call, SIGNOFF PASS
+                                                                                                                under the release bars
+063   top   sign-off        +66.8  n/r    +8.7   n/r      0     cell 5,165   ``063-release-bars.rst``           SIGNOFF PASS under the release bars,
+                                                                                                                figures equal run 062
 ===== ===== =============== ====== ====== ====== ======== ===== ============ ================================== ========================================
 
 Slacks and TNS are in ps. A figure marked n/r is not recorded, because the
