@@ -144,7 +144,8 @@ Clock        Pin          Frequency    Period     Setup        Hold         Rela
 ============ ============ ============ ========== ============ ============ ===========================
 link         ``clk``      805.66 MHz   1241.2 ps  37 ps        8 ps         lane rate of 25.78125 Gb/s
                                                                             over 32
-AHB          ``hclk``     500 MHz      2000 ps    37 ps        8 ps         asynchronous to ``clk``
+AHB          ``hclk``     500 MHz      2000 ps    37 ps        8 ps         asynchronous to ``clk``,
+                                                                            25 MHz at the lowest
 test         both pins    100 MHz      10 ns      37 ps        8 ps         shift mode only, one clock
                                                                             on both pins
 ============ ============ ============ ========== ============ ============ ===========================
@@ -595,7 +596,15 @@ reset rules of section 6 already give: each reset held low for eight
 cycles of its own clock, with that clock running. Software may take an
 ERROR response as a transfer without effect. The interface specification,
 section 9, states the busy rule at its boundaries, and ``hclk`` may run at
-any frequency up to 500 MHz.
+25 to 500 MHz. A link reset keeps the link domain busy for at least 160
+``clk`` cycles (198.6 ns): the reset held for eight cycles, then at least
+152 cycles of initialization. At 25 MHz the AHB side's three
+``hclk`` cycles to drop a request, one more for a metastable sample and
+two ``clk`` cycles for the link side to see the drop take 162.5 ns, so a
+request still pending when the link domain became busy has fallen before
+it is ready. At a much slower ``hclk`` the request can still be high
+when the link domain is ready, and a write can then end with ERROR and
+still take effect.
 
 The top is synthesized and laid out anew, so every layer of the top
 changes, and the slice's layout, views and GDS are those of release 1.3.

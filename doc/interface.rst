@@ -44,7 +44,7 @@ ack_data       out   32     west    acknowledgment word (section 3.2)
 upd_valid      in    1      north   update valid
 upd_data       in    80     north   update word (section 3.3)
 upd_credit     out   1      north   one pulse for each update credit returned
-hclk           in    1      north   AHB clock, up to 500 MHz, asynchronous to clk
+hclk           in    1      north   AHB clock, 25 to 500 MHz, asynchronous to clk
 hresetn        in    1      north   AHB reset, active low, asynchronous assertion
 ahb_hsel       in    1      north   slave select
 ahb_haddr      in    12     north   byte address
